@@ -160,6 +160,16 @@ The last column names the bench runs and flow runs that cover each one.
      - low
      - ``bist_done`` is registered at exactly edge 20,487, after the last compare at 20,486, and the bench checks that edge.
      - bist and bistfault runs
+   * - R21
+     - The skew split of the plan (0.1 ns of tap spread, 0.3 ns in a partition, 0.4 ns in the top) adds the levels' shares, while the limit is one range over all flops. The partition's gated tree gave 0.472 ns in S5 against its 0.3 ns, although the flat skew was 0.489 ns against 0.8 ns.
+     - low
+     - Fixed: the Clocking section derives the partition's share from the flat limit, the tap spread limit and the top's centring, 0.55 ns at both corners, and the top keeps 0.4 ns. Flat timing still judges the 0.8 ns limit.
+     - ``make part-clock``, ``make top-clock``, flat timing at both corners
+   * - R23
+     - The plan routes the H-tree on TopMetal1 and TopMetal2, but global routing shares those layers with the pin wires in the spine. In T11 it put the upper half of the trunk (697 um) on Metal4 and the crossings to the taps on Metal5, although the clock nets were given TopMetal1 and TopMetal2.
+     - medium
+     - Open. The tap spread (10 ps) and insertion (2.648 ns) meet their limits on these wires. A fix would route the tree's nets by script before global routing.
+     - flat timing's tap report, the wire table in the Clocking section
 
 The specification departs from the plan in a few places: a second filter stage from
 the start (latency 10), the weight dealt with every data beat, one read per beat, no

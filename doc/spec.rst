@@ -829,12 +829,17 @@ Clocking
 Clock tree
 ----------
 
-``clk`` enters at the middle of the south edge. A scripted H-tree runs a TopMetal1
-trunk up the spine's centre line to the die centre, a short TopMetal2 bar across the
-spine, and TopMetal1 legs up and down to one tap at the middle of each partition's
-inner edge. Its buffers stand in the spine at the root, at the centre and at each
-tap. Each tap feeds the partition's own gated tree. The top's registers are clocked
-from a branch at the centre, padded to the partitions' mean register arrival.
+``clk`` enters at the middle of the south edge. A scripted tree (the H-tree) runs a
+trunk up the spine's centre line to a buffer at the die centre, and from there one net
+runs along the centre line to the two tap rows and across the spine to one tap buffer
+beside each partition's ``clk`` pin, at the middle of its inner edge. Its buffers stand
+in the spine at the root, at the centre and at each tap. Each tap feeds the partition's
+own gated tree. The top's registers are clocked from a branch at the centre, padded to
+the partitions' mean register arrival. The plan put the trunk on TopMetal1 and the
+crossings on TopMetal2. Global routing keeps the lower half of the trunk and the line
+along the centre on TopMetal1, but it puts the upper half of the trunk on Metal4 and the
+crossings on Metal5, although the clock nets are given TopMetal1 and TopMetal2. The
+next subsection gives the wires of run T11. This is an open item.
 
 .. list-table::
    :header-rows: 1
@@ -851,10 +856,154 @@ from a branch at the centre, padded to the partitions' mean register arrival.
    * - SRAM clock advance ahead of the registers
      - 0.25 to 0.55 ns at the slow corner
 
-The skew budget gives 0.1 ns to the tap spread, 0.3 ns to a partition's gated tree
-and the remaining 0.4 ns to the top's padded branch. If the tap spread uses its full
-150 ps, the top branch keeps 0.35 ns. The same clock script reports all four figures
-at both corners.
+The skew limit applies to the range of arrivals over every flip-flop of the assembled
+block, so the shares of the levels do not simply add. A partition's flops arrive within
+its own skew ``P`` of its tap, and the taps lie within the tap spread ``T``, so the
+partitions' flops span at most ``T + P``. The top's flops are padded to the partitions'
+mean register arrival. With their own skew ``S`` and a centring error ``e``, they widen
+that span only where ``S / 2 + e`` is more than ``P / 2``. The flat skew is therefore at
+most ``T + max(P, S + 2e)``.
+
+With ``T`` at its limit of 150 ps, ``max(P, S + 2e)`` may take 0.65 ns. We keep 0.1 ns
+of that for the difference between each level's own extraction and flat timing, and for
+the top's centring, which only flat timing sees. That gives the partition a share of
+0.55 ns at both corners. The top's flops keep their own share of 0.4 ns, which leaves
+75 ps for their centring. Each level's clock script holds it to its share at the slow
+and the fast corner (``make part-clock``, ``make top-clock``), and flat timing judges the
+0.8 ns limit itself.
+
+For example, run S5 gives the partition 0.472 ns at the slow corner, T11 gives 10 ps of
+tap spread and 0.095 ns over the top's flops, and flat timing of T11 measures 0.489 ns
+over all 9,880 flops. The 7 ps above ``T + P`` is the extraction difference.
+
+H-tree geometry and rerun
+-------------------------
+
+``flow/ssc_top/clock_htree.tcl`` places the tree's buffers and makes its nets, and the
+routers draw the wires. In T11 the buffers stand on the spine's rows (site ``CoreSite``,
+0.48 by 3.78 um) as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 24 30
+
+   * - Instance
+     - Cell
+     - Lower-left corner (um)
+     - Placed at
+   * - ``clk_htree_root``
+     - ``sg13g2_buf_16``
+     - 1,869.60, 3.78
+     - the die's centre line, on the first row
+   * - ``clk_htree_centre``
+     - ``sg13g2_buf_16``
+     - 1,867.68, 1,462.86
+     - the die centre, moved 1.92 um west by the legalizer
+   * - ``clk_htree_tap_u_part0``, ``clk_htree_tap_u_part1``
+     - ``sg13g2_buf_16``
+     - 1,789.92, 778.68 and 1,789.92, 2,211.30
+     - about 2 um east of the west partitions' inner edge, on the row of each ``clk`` pin
+   * - ``clk_htree_tap_u_part3``, ``clk_htree_tap_u_part2``
+     - ``sg13g2_buf_16``
+     - 1,949.28, 778.68 and 1,949.28, 2,211.30
+     - about 2 um west of the east partitions' inner edge, on the row of each ``clk`` pin
+   * - ``clk_htree_branch``
+     - ``sg13g2_buf_8``
+     - 1,875.84, 1,413.72
+     - beside the centre buffer, moved 49 um south by the placer
+   * - five ``clk_htree_pad_*``
+     - ``sg13g2_buf_2``
+     - 1,865.28 to 1,875.84, 1,406.16 to 1,417.50
+     - in series ahead of the branch
+
+Every net of the tree keeps the layers' default width (1.64 um on TopMetal1, 0.20 um on
+Metal2 to Metal5) and spacing, with no non-default rule. These are the wires of T11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Net
+     - Joins
+     - Wire
+   * - ``clk``
+     - the pin to the root
+     - TopMetal1 for 3.5 um, then 4.5 um of Metal5 and vias down to the root
+   * - ``clk_htree_trunk``
+     - the root to the centre
+     - TopMetal1 for 765 um on the track at x = 1,871.06 up to y = 770.28, then 697 um
+       of Metal4 at x = 1,871.52 and 1,879.68 up to the centre buffer, and 22 um of
+       Metal3 and Metal5 jogs
+   * - ``clk_htree_bar``
+     - the centre to the four taps
+     - 1,416 um of TopMetal1 along the centre line, north at x = 1,871.06 to
+       y = 2,212.98 and south at x = 1,877.90 and 1,875.62 to y = 799.26. Then 335 um
+       of Metal5 in two crossings of the spine at the tap rows (y = 2,212.98, and
+       y = 780.78 to 781.20), each from x = 1,800.5 to 1,959.8, and 79 um of Metal2 to
+       Metal4 at the buffer pins
+   * - ``clk_htree_leg_u_partk``
+     - a tap to its partition's ``clk`` pin
+     - Metal3, 2.9 to 12.9 um
+
+The H is therefore turned on its side. One TopMetal1 stroke runs along the centre line
+from one tap row to the other, and the two Metal5 crossings at its ends reach the taps on
+either side of the spine. No wire of the tree is on TopMetal2. Global routing had
+TopMetal1 and TopMetal2 for the clock nets, and yet its guides already put the upper
+trunk on Metal4, beside the bar's TopMetal1 line, and the crossings on Metal5. The four
+taps hang on one net and arrive within 10 ps of each other in flat timing of T11. Below
+the branch the stock tree step built the top's own tree, and only those nets carry its
+rule ``CTS_NDR_0`` of double spacing.
+
+The script runs twice in the flow's clock tree step (``make top-cts``). As
+``PRE_CTS_TCL`` it places the root, centre, taps and branch, joins them with the nets
+above and leaves only the branch to the stock step (``CTS_ARGS``). Sourced again at the
+start of ``POST_CTS_TCL``, it finds ``clk_htree_root`` in place, pads the branch to the
+partitions' mean register arrival, fixes the tree's cells and nets, and writes
+``clock_htree.txt`` to the reports folder. It reads the rest from the database and the
+environment:
+
+* the die and core area, the rows and the placement blockages
+* the clock's source port, from the first clock of the SDC, and that port's loads, of
+  which exactly four must be block instances and the rest the top's registers
+* each partition's outline and ``clk`` pin
+* ``SLOW_LIB_FILES`` and ``FAST_LIB_FILES``, for the ``max_clock_tree_path`` of the
+  partition's ``clk`` pin in its Liberty views
+* ``TOP_PART_CLOCK_LATENCY``, the partitions' mean register arrival behind their taps at
+  the slow corner, from which the fast figure is scaled by the views' ratio (empty uses
+  the views' own figures)
+* ``REPORTS_DIR``
+
+Its own constants are the three buffer cells, the 2 um gap between a tap and its
+partition, the wire resistance and capacitance per um of TopMetal1 and TopMetal2 (the
+platform gives none), the branch tree's settings and a limit of 40 pads. It also assumes
+the following.
+
+* ``clk`` is on the south edge. The root goes in the first row under the pin.
+* The centre buffer goes on the partitions' ``clk`` pins' mean x, at the die's middle
+  height, and one net feeds all four taps, so the taps are balanced only as far as the
+  pins are symmetric about that point. The mirrored floorplan makes them symmetric about
+  the centre line, but the tap rows' midpoint (y = 1,496.04 um in T11) lies 30.87 um
+  north of the die's middle, because the south channel (72.24 um) is wider than the north
+  margin (10.08 um). In flat timing of T11 the south taps arrive 10 ps after the north
+  ones. At the midpoint the trunk grew past the tree step's wire repair, which then
+  stopped on the fixed centre buffer (RSZ-3006), so the centre stays at the middle
+  height.
+* The clock's loads at the port are the block instances and the top's registers. Every
+  block instance must be a load of the clock, or the script stops.
+* Each ``clk`` pin is on its partition's inner edge with a spine row beside it, since the
+  tap goes on that row. Otherwise the script stops with ``no row under``.
+* Global routing is given ``set_routing_layers -clock TopMetal1-TopMetal2``, and the
+  antenna repairs open the tree's nets and close them again. The hooks
+  ``global_route_pre.tcl``, ``global_route_post.tcl``, ``detail_route_pre.tcl`` and
+  ``detail_route_post.tcl`` do this.
+
+For another outline we change the floorplan figures in ``flow/ssc_top/config.mk``
+(``TOP_SPINE_WIDTH``, ``TOP_SOUTH_CHANNEL``, ``TOP_ROW_CHANNEL``, ``TOP_EDGE_MARGIN``),
+keep the mirrored placement and ``clk`` on the centre line, and the script runs as it
+is. ``TOP_PART_CLOCK_LATENCY`` must be measured again from flat timing of the new
+layout, as T11's 1.58 ns was from T10, because the views give no mean register arrival.
+The script's report gives the tap spread and the padding on placement parasitics, and
+flat timing gives the final figures.
 
 SRAM clock advance
 ------------------

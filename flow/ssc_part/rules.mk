@@ -103,6 +103,8 @@ PART_CLOCK_LIBS_slow = $(PART_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PART_SRAM_LIB_DIR)/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 PART_CLOCK_LIBS_fast = $(PART_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PART_SRAM_LIB_DIR)/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
+# The partition's share of the 0.8 ns skew limit (doc/spec.rst, Clocking), at both corners
+PART_CLOCK_SKEW_SHARE = 0.55
 PART_CLOCK_DB ?= $(PART_ECO_RESULTS)/6_final.odb
 PART_CLOCK_SPEF_DIR ?= $(PART_SIGNOFF_OUT)/parasitics
 PART_CLOCK_SPEF_slow = $(PART_CLOCK_SPEF_DIR)/slow_1p08V_125C.spef
@@ -110,7 +112,7 @@ PART_CLOCK_SPEF_fast = $(PART_CLOCK_SPEF_DIR)/fast_1p32V_m40C.spef
 
 part_clock_corner = (cd $(PART_REPO) && CLOCK_DB=$(PART_CLOCK_DB) CLOCK_CORNER=$(1) \
   CLOCK_LIBS="$(PART_CLOCK_LIBS_$(1))" CLOCK_SPEF=$(PART_CLOCK_SPEF_$(1)) \
-  CLOCK_SDC=constraints/ssc_part/func.sdc \
+  CLOCK_SDC=constraints/ssc_part/func.sdc CLOCK_SKEW_LIMIT=$(PART_CLOCK_SKEW_SHARE) \
   $(PART_OPENROAD) -exit -no_splash -threads 4 tests/clock/report.tcl > build/ssc_part/clock/$(1).txt 2>&1; \
   status=$$?; grep -E '^(MISS|CLOCK REPORT)' build/ssc_part/clock/$(1).txt; exit $$status)
 

@@ -171,22 +171,38 @@ if {[$block findInst clk_htree_root] eq "NULL"} {
       lappend register_terms $iterm
     }
   }
-  if {[llength $partition_terms] != 4} {
-    error "clock H-tree: [llength $partition_terms] partitions on [$port_net getName], expected 4"
+  set blocks 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      incr blocks
+    }
+  }
+  if {[llength $partition_terms] == 0 || [llength $partition_terms] != $blocks} {
+    error "clock H-tree: [llength $partition_terms] partitions on [$port_net getName], of $blocks"
   }
   if {[llength $register_terms] == 0} {
     error "clock H-tree: no registers of the top on [$port_net getName]"
   }
 
-  # geometry in um
+  # geometry in um: the root under the clock pin, the centre on the partitions' clock pins'
+  # centre line. It stays at the die's middle height, 31 um south of the pins' centroid,
+  # since from there the trunk grew past the tree step's wire repair, which then stopped on
+  # the fixed centre buffer (RSZ-3006). The south taps arrive 10 ps late for it.
+  set port_box [[lindex [$port_term getBPins] 0] getBBox]
+  set root_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+  set pin_xs {}
+  foreach iterm $partition_terms {
+    set pin [$iterm getBBox]
+    lappend pin_xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  }
   set die [$block getDieArea]
-  set centre_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+  set centre_x [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$pin_xs]) / [llength $pin_xs]}]]
   set centre_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
   set core_south [ord::dbu_to_microns [[$block getCoreArea] yMin]]
   set trunk_width [ord::dbu_to_microns [[[ord::get_db] findMaster $trunk_cell] getWidth]]
 
   # root, centre and trunk
-  set root [htree_place clk_htree_root $trunk_cell [expr {$centre_x - $trunk_width / 2}] \
+  set root [htree_place clk_htree_root $trunk_cell [expr {$root_x - $trunk_width / 2}] \
     [expr {$core_south + 0.1}] FIRM]
   [$root findITerm A] connect $port_net
   set trunk_net [htree_net clk_htree_trunk]

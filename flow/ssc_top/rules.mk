@@ -101,10 +101,12 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_REPO)/flow/comm
   $(TOP_REPO)/flow/common/eco_extract.tcl $(TOP_REPO)/flow/common/eco.mk
 	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_ORFS),$(TOP_REPO))
 
-# picture of the routed top from its GDS after the ECO, with the partitions' routing
+# picture of the assembled top after the ECO: partitions, SRAMs, spine, clock H-tree and pins
 top-picture: top-eco
-	cd $(TOP_REPO) && $(PART_KLAYOUT) -zz -r flow/common/routed_image.py \
-	  -rd gds=$(TOP_ECO_RESULTS)/6_final.gds -rd image=$(TOP_REPO)/build/ssc_top/routed.png -rd levels=2
+	LAYOUT_ODB=$(TOP_ECO_RESULTS)/6_final.odb LAYOUT_PART_ODB=$(PART_ECO_RESULTS)/6_final.odb \
+	  LAYOUT_BOXES=$(TOP_REPO)/build/ssc_top/block.boxes openroad -exit -no_init $(TOP_REPO)/flow/ssc_top/layout_dump.tcl
+	$(PYTHON_EXE) $(TOP_REPO)/flow/ssc_top/block_picture.py $(TOP_REPO)/build/ssc_top/block.boxes \
+	  $(TOP_REPO)/build/ssc_top/routed.png
 
 # sign-off of the routed top; it reads the partition's own sign-off report for the
 # blocks that it leaves black
@@ -112,8 +114,8 @@ top-signoff: top-eco
 	cd $(TOP_REPO) && signoff run signoff/ssc_top.toml --out $(TOP_REPO)/build/signoff/ssc_top -j 6
 
 # The top's own clock figures on its extracted parasitics: its registers against their
-# share of the skew (0.4 ns of the 0.8 ns, beside 0.1 ns of tap spread and 0.3 ns inside a
-# partition), insertion and hold buffers. The flat figures come from flat-timing.
+# 0.4 ns share of the skew (doc/spec.rst, Clocking), insertion and hold buffers. The flat
+# figures come from flat-timing.
 TOP_CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 TOP_CLOCK_LIBS_slow = $(TOP_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(PART_VIEWS)/ssc_part_slow.lib
 TOP_CLOCK_LIBS_fast = $(TOP_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(PART_VIEWS)/ssc_part_fast.lib

@@ -4,11 +4,10 @@
 # (slow or fast), CLOCK_LIBS (Liberty of that corner), CLOCK_SPEF (extracted parasitics of
 # that corner) and CLOCK_SDC (functional constraints). CLOCK_BANKS names the SRAM wrappers
 # whose advance is judged (the partition's four by default, none at the top), and
-# CLOCK_SKEW_LIMIT the level's share of the skew (0.3 ns by default). Exits 1 on any miss
-# or gap.
+# CLOCK_SKEW_LIMIT the level's share of the skew. Exits 1 on any miss or gap.
 
 set insertion_limit 5.1
-set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.3}]
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
 set banks [expr {[info exists ::env(CLOCK_BANKS)] ? $::env(CLOCK_BANKS) : "u_bank0 u_bank1 u_bank2 u_bank3"}]
 set advance_window {0.25 0.55}
 set hold_area_limit_pct 10.0
