@@ -1076,30 +1076,93 @@ and to the clock bar alike.
 Sizes
 =====
 
+The planned size is that of the frozen RTL (commit 53e0d77) as the flow synthesizes
+it, with ``INFLIGHT_ENTRIES`` at 8. The figures come from the synthesis of runs S5 and
+T11 and count scan flops as plain ones, since scan is inserted at the floorplan.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 24 24 16
+   :widths: 28 18 18 18 18
 
    * - Level
-     - Estimated cells
-     - Estimated flops
-     - Synthesized cells
-     - Synthesized flops
+     - Planned cells
+     - Planned flops
+     - First estimate, cells
+     - First estimate, flops
    * - ``ssc_part``, each
+     - 12,604 (4 of them SRAMs)
+     - 2,250
      - 17,000
-     - 2,500 (1,024 in the previous-sweep store)
-     - 12,671 (11,427 without synthesis buffers)
-     - 2,249
+     - 2,500
    * - ``ssc_top``, own logic
+     - 2,758
+     - 880
      - 12,000
      - 1,000
-     - see runs/runs.rst
-     - see runs/runs.rst
 
-The synthesized figures are from run P3 (runs/part_trial.rst), with
-``INFLIGHT_ENTRIES`` at 8. ``INFLIGHT_ENTRIES`` moves the partition size most, since
-each entry holds 46 bits (bank, address, half and data) and a valid bit together with
-its compare and forwarding logic. Even at 8 the partition stays well under the
-estimate, and no logic is added to reach it. After placement a partition has about
-15,800 cells, of which about 1,900 are tie cells on the reset pins of flops that have
-no reset, since every flop of the kit has one.
+The four partitions and the top give 53,174 cells as synthesized. Placement adds tie
+cells on the reset pins of flops that have no reset (every flop of the kit has one),
+the tree, hold buffers, repair and antenna diodes, so a routed partition has 17,639
+cells, 2,080 of them tie cells (run S5).
+
+Both levels came out well under the first estimate, which assumed wider datapaths
+than the RTL needs. Each unit synthesized alone gives these counts
+(``flow/common/unit_sizes.sh``, Yosys's stock mapping on the typical library, so the
+totals differ from the flow's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``ssc_filter``
+     - 2,132
+     - 228
+   * - ``ssc_interp``
+     - 1,702
+     - 108
+   * - ``ssc_inflight``
+     - 1,625
+     - 327
+   * - ``ssc_sweep_store``
+     - 1,548
+     - 1,024
+   * - ``ssc_classify``
+     - 740
+     - 30
+   * - ``ssc_hist_ctrl``
+     - 703
+     - 314
+   * - ``ssc_bist_port``
+     - 297
+     - 22
+   * - ``ssc_deal_in``
+     - 167
+     - 99
+   * - ``ssc_bearing_map``
+     - 858
+     - 65
+   * - ``ssc_deal``
+     - 601
+     - 211
+   * - ``ssc_input_stage``
+     - 464
+     - 338
+   * - ``ssc_merge``
+     - 247
+     - 241
+   * - ``ssc_mbist_ctrl``
+     - 150
+     - 23
+
+In the partition, the previous-sweep store is 1,024 flops with almost no logic,
+because each row has its own clock gate and so needs no hold multiplexer. The filter
+and interpolation work on 8-bit cells with 8-bit weights and gains, four lanes each,
+and classification needs only adders and comparators over the eight-cell window. The
+in-flight table is the unit that ``INFLIGHT_ENTRIES`` scales, about 200 cells an entry.
+In the top, most flops sit in the deal, seam and output registers, which carry no
+logic, and the merge only selects among the four partitions' results. The bearing map
+is the largest unit there, because of its divider. No logic is added to reach the first
+estimate.
