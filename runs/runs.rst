@@ -211,3 +211,13 @@ modes and corners.
      - 0
      - 96,207
      - ed3a641 (top padded to 1.58 ns behind the taps, see top_backend.rst)
+   * - T12
+     - ssc_top
+     - global route, stopped (no convergence)
+     - +0.152 (after the tree)
+     - 0
+     - +0.152
+     - 197 to 239
+     - not routed
+     - not measured
+     - this commit (``TOP_PORT_STRIP = 1``, ``TOP_SPINE_UTILIZATION = 0.58``, see closure.rst)

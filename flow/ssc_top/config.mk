@@ -64,6 +64,8 @@ export TOP_EDGE_MARGIN = 10.08
 # of it (TOP_SPINE_UTILIZATION). The placer spreads the cells to PLACE_DENSITY within it.
 export TOP_SPINE_UTILIZATION = 0.30
 export TOP_BLOCK_SHARE = 1.0
+# TOP_PORT_STRIP = 1 fences the port stage into a strip along the pins (spine.tcl).
+export TOP_PORT_STRIP ?= 0
 TOP_PART_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ADDITIONAL_LEFS) 2>/dev/null)
 TOP_DIE_WIDTH := $(shell awk 'BEGIN { w = 2 * ($(TOP_EDGE_MARGIN) + $(word 1,$(TOP_PART_SIZE))) + $(TOP_SPINE_WIDTH); \
   printf "%.2f", 0.96 * int(w / 0.96 + 0.999) }')

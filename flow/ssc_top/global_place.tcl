@@ -31,9 +31,21 @@ set common [file normalize [file join [file dirname [info script]] .. common]]
 source $common/scan_stitch.tcl
 
 # The stitch puts its port buffers beside the scan pins, out of the legalizer's reach;
-# they move to the nearest edge of the placeable block.
+# they move to the nearest edge of the placeable block. Cells in the port strip, where
+# there is one, stay.
+set strip [odb::dbIntProperty_find $block port_strip_north]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {$strip ne "NULL" && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  if {[$inst isFixed]} {
+    continue
+  }
+  if {$strip ne "NULL" && [lindex [$inst getLocation] 1] < [$strip getValue]} {
     continue
   }
   set box [$inst getBBox]

@@ -15,8 +15,32 @@ set block [ord::get_db_block]
 # The pins lie along the spine's edges, where the corridors are blocked for placement.
 # Global placement is done, so the blockages are lifted, and the legalizer may put the
 # diodes beside the pins.
+# With a port strip, the corridor between the strip and the centre block carries the
+# long wires of the deal, the merge and the pins. Its lower upright layer is reserved, so
+# that these wires climb to Metal4 and above before they reach either region. Metal3 stays
+# free, because the partitions' pins along the corridor are reached across it (run T12).
+set strip [odb::dbIntProperty_find $block port_strip_north]
+set die [$block getDieArea]
 foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {$strip ne "NULL" && [$box getDX] < [$die dx] / 4 && [$box yMax] <= [$die dy] / 2
+      && [$box yMin] >= [$strip getValue]} {
+    set corridor [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    set_global_routing_region_adjustment $corridor -layer Metal2 -adjustment 0.9
+    puts "Corridor $corridor: Metal2 reserved"
+  }
   odb::dbBlockage_destroy $blockage
+}
+
+# With a port strip the top's register branch runs the corridor's length, and the router
+# spent its rounds on the double-spacing rule of the branch's upper nets (300 tracks'
+# worth of demand in one gcell, GRT-0273 in T12). The rule is taken off there.
+if {$strip ne "NULL"} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
 }
 
 set count 0
