@@ -9,6 +9,7 @@ include flow/common/eco.mk
 include flow/ssc_part/rules.mk
 include flow/ssc_top/rules.mk
 include tests/rules.mk
+include flow/views/rules.mk
 
 STDCELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_RUNS = workload samebin gaps config steps scale reset testmode classes bist bistfault
@@ -47,7 +48,7 @@ clean:
 # Both levels from the RTL to GDS, their sign-off, and the project's own checks on the
 # final data. Every step runs, and the target fails if any of them failed.
 SIGNOFF_STEPS = part-signoff part-clock top-signoff top-clock top-picture flat-timing power-check \
-  tm2-check scan-check xcheck
+  tm2-check antenna-strict scan-check xcheck views
 
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do \

@@ -1,0 +1,532 @@
+=========================
+Mousebird-SSC integration
+=========================
+
+Mousebird-SSC is delivered as one hard block, ``ssc_top``, with its four partitions
+``ssc_part`` and their 16 SRAMs inside. It is built in IHP SG13G2 on all seven metal
+layers, Metal1 to TopMetal2, and runs on one clock, ``clk``, at 11.76 ns. The figures
+here come from the layouts of sign-off runs T11 (top) and S5 (partition) unless a row
+says otherwise.
+
+Outline and abutment
+====================
+
+The block is a rectangle of 3,751.68 by 2,930.34 um with its origin at the lower-left
+corner. It uses every routing layer of the kit, so no chip wiring may cross it. Every
+signal pin is on the south edge (y = 0). The sweep buffer abuts the west half of that
+edge (x from 0 to 1,875.84 um) and the scan converter the east half (x from 1,875.84 to
+3,751.68 um). The pins of both streams lie within 760 um of the centre line, between
+x = 1,187.04 and 2,628.00 um.
+
+Inside, the partitions stand at (10.08, 72.24) R0 for ``u_part0``, (10.08, 1,506.12) MX
+for ``u_part1``, (1,963.68, 1,506.12) R180 for ``u_part2`` and (1,963.68, 72.24) MY for
+``u_part3``. The spine of top logic, 175.68 um wide, runs up the centre line between them.
+
+South-edge pins
+===============
+
+The pin order was frozen with the RTL. Each stream runs outward from the centre line in
+its neighbour's bit order. Signal pins are on Metal4, 0.30 um wide and 1.00 um deep from
+the edge, and their positions are multiples of the 0.48 um Metal4 track pitch. ``clk``
+is on TopMetal1, 1.64 by 3.00 um, on the TopMetal1 track nearest the centre line. The x
+figures are pin centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 14 14 16
+
+   * - Neighbour
+     - Pins, from the centre line outward
+     - First x (um)
+     - Last x (um)
+     - Pitch (um)
+   * - clock
+     - ``clk``
+     - 1,875.62
+     -
+     -
+   * - sweep buffer side
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``bist_mode``, ``scan_in[0]`` to
+       ``scan_in[9]``, westward
+     - 1,867.20
+     - 1,811.04
+     - 4.32
+   * - sweep buffer
+     - ``in_ready``, ``in_valid``, ``in_data[0]`` to ``in_data[127]``, westward
+     - 1,806.24
+     - 1,187.04
+     - 4.80
+   * - scan converter side
+     - ``bist_done``, ``bist_fail``, ``scan_out[0]`` to ``scan_out[9]``, eastward
+     - 1,884.48
+     - 1,932.00
+     - 4.32
+   * - scan converter
+     - ``out_valid``, ``out_data[0]`` to ``out_data[143]``, eastward
+     - 1,936.80
+     - 2,628.00
+     - 4.80
+
+The block's constraints give every input 4.7 ns and every output 5.9 ns outside the
+block, with a minimum of 0 ns, counted from the mean clock arrival at the block's
+registers (see Clock). They assume an ``sg13g2_buf_2`` driving each input and 25 fF on
+each output.
+
+Power
+=====
+
+The supply pins are the grid's top layer, TopMetal2, which is also the kit's top metal.
+There are 73 VDD and 73 VSS stripes, 4.8 um wide, that run the whole width of the die
+at a pitch of 40 um for each net. VSS stripes are centred at y = 23.78 + 40k um and VDD
+stripes at y = 43.78 + 40k um (k = 0 to 72), 15.2 um apart. Every stripe ends on the
+west and the east edge, and that is where the chip grid must join it, since nothing can
+pass over the block. Inside, the stripes meet each partition's TopMetal1 stripes and the
+spine's TopMetal1 straps through vias.
+
+Sign-off's power run gives 163 mW for the whole block at the typical corner in the
+bench workload (T11, with each partition at its S5 figure of 39 mW), about 136 mA per
+rail at 1.2 V.
+
+The static drop is limited to 3% per rail. The block's own grid takes 0.19% of it on
+VDD (0.06% in the top and 0.13% in a partition) and 0.14% on VSS (0.06% and 0.08%).
+The analysis holds every supply pin at the ideal voltage, and the pins are the whole
+stripes, so the drop along a stripe from its ends is not in these figures. A stripe is
+about 11.3 ohm from end to end (0.0145 ohm per square over 3,751.68 by 4.8 um). If the
+136 mA is shared evenly over the 73 stripes of a rail and each stripe is fed from both
+ends, the middle of the die sees about 2.6 mV (0.22%) more. That is an estimate, not an
+analysis. A chip that holds the whole path from its supply to the cells to 3% then has
+about 2.6% left for its own grid on each rail.
+
+Clock
+=====
+
+``clk`` enters at the middle of the south edge, on the seam between the two neighbours,
+and the chip must reach it on TopMetal1. The block's constraints put no source latency
+on ``clk``. They time the block from its pin and count the port delays from the mean
+clock arrival at the block's registers. The chip's tree should therefore clock the
+neighbours' registers when the block's registers see ``clk``, which in flat timing of
+T11 is 2.20 ns after the pin at the slow corner and 0.98 ns at the fast corner (midway
+between early and late arrival, averaged over all 9,880 flip-flops).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure, T11 flat
+     - Slow
+     - Fast
+   * - Arrival at the four partition taps
+     - 0.733 to 0.743 ns
+     - 0.329 to 0.339 ns
+   * - Mean register arrival
+     - 2.20 ns
+     - 0.98 ns
+   * - Insertion, ``clk`` pin to the latest flip-flop
+     - 2.648 ns
+     - 1.167 ns
+   * - Spread over all flip-flops
+     - 0.489 ns
+     - 0.174 ns
+
+The specification allows at most 5.1 ns of insertion and 0.8 ns of spread. The tree
+inside is a scripted H-tree in the spine with one tap per partition (specification,
+Clocking).
+
+Reset, BIST and scan
+====================
+
+``rst_n`` is asynchronous and active low. It must be held low for at least two rising
+edges of ``clk``, and the sweep buffer must restart at a packet boundary with it. The
+block releases it through its own two-flop synchronizer and then clears the history.
+Counting the first rising edge with ``rst_n`` sampled high as edge 1, ``in_ready`` is
+registered high at edge 2,052 and the first beat is accepted at edge 2,053, 24.1 us
+after the release. With ``test_mode = 1`` the synchronizer is bypassed and ``in_ready``
+rises one edge earlier.
+
+The pins ``scan_en``, ``test_mode`` and ``bist_mode`` set three modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 16 32
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``bist_mode``
+     - Period
+     - Use
+   * - func
+     - 0
+     - 0
+     - 0
+     - 11.76 ns
+     - normal traffic
+   * - bist
+     - 0
+     - 0
+     - 1
+     - 11.76 ns
+     - March C- on all 16 SRAMs
+   * - shift
+     - 1
+     - 1
+     - 0
+     - 50 ns
+     - scan shift
+
+``bist_mode`` is static. It may change only while ``rst_n`` is low, after ``rst_n`` has
+been low at one rising edge and at least one rising edge before ``rst_n`` rises again.
+A BIST run starts at the release of ``rst_n`` and needs no other input. ``in_ready`` and
+``out_valid`` stay low throughout. ``bist_done`` is registered high at edge 20,487,
+240.9 us after the release, together with ``bist_fail``, and both hold until the next
+reset. ``bist_fail`` is valid only while ``bist_done`` is high. The reset that ends the
+run, with ``bist_mode`` back at 0, clears the history as usual.
+
+``test_mode`` bypasses the reset synchronizer, so that the tester drives the registers'
+reset directly. Every flip-flop is a scan flip-flop on one of ten chains, and chain k
+runs from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses a level boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 22 24
+
+   * - Chains
+     - Where
+     - Flip-flops each
+     - Shift at 50 ns
+   * - 0 to 7
+     - chains 2k and 2k+1 in ``u_partk``
+     - 1,125
+     - 56.25 us
+   * - 8, 9
+     - top
+     - 440
+     - 22.0 us
+
+A full load therefore takes 1,125 shift cycles. The chain lengths are those of the flow's
+scan reports of T11 and S5.
+
+Views
+=====
+
+``make views`` writes the hand-off views under ``build/views/`` from the final data of
+both levels, and lists each file with its size in ``MANIFEST.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``gds/ssc_part.gds``
+     - the partition with its SRAM cells
+   * - ``gds/ssc_top.gds``
+     - the top's own shapes, with ``ssc_part`` as an empty referenced cell for a chip
+       that merges ``ssc_part.gds`` itself
+   * - ``gds/ssc_top_assembled.gds``
+     - the whole block under one top cell
+   * - ``lef/ssc_part.lef``
+     - the partition's abstract as the top uses it
+   * - ``lef/ssc_top.lef``
+     - the block's abstract with its south-edge pins, supply pins and obstructions
+   * - ``lib/ssc_part_{slow,typ,fast}.lib``
+     - the partition's timing views, one corner each
+   * - ``lib/ssc_top_{slow,typ,fast}.lib``
+     - the whole block's timing views from flat timing in ``func``, one corner each
+   * - ``netlists/ssc_part.v``, ``netlists/ssc_top.v``
+     - the final netlists
+   * - ``spef/ssc_{part,top}_{slow,typ,fast}.spef``
+     - sign-off's extraction of each level at each corner
+   * - ``sdc/ssc_{part,top}_{func,bist,shift}.sdc``
+     - each mode's constraints, standing alone, with the port delays as numbers
+   * - ``reports/``
+     - flat timing of every mode, the partition crossings and the tap arrivals
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Corner
+     - Conditions
+     - Use
+   * - slow
+     - 1.08 V, 125 C
+     - setup and hold
+   * - typ
+     - 1.20 V, 25 C
+     - power
+   * - fast
+     - 1.32 V, -40 C
+     - hold. The SRAM's view is the kit's only fast one, at -55 C.
+
+The Liberty views give one delay per arc, taken from the late paths, so they overstate
+the earliest outputs. In T9 a merge output left a partition 0.55 ns before its view's
+figure. Hold at the block's ports should therefore be judged on the netlists and SPEF,
+not on the Liberty views alone.
+
+Partition budgets
+=================
+
+Each partition is signed off against one budget for every input and one for every
+output (``input_ns`` 6.0 and ``output_ns`` 6.5, minimum 0), counted from its own mean
+register clock arrival. With ``period_ns`` 11.76 and a setup ``uncertainty_ns`` of 0.35,
+a partition keeps 11.76 - 0.35 - 6.0 = 5.41 ns behind an input pin and
+11.76 - 0.35 - 6.5 = 4.91 ns ahead of an output pin, and the rest is left to the top or to
+the neighbour partition. In shift the period is 50 ns and the partition keeps 43.65 and
+43.15 ns.
+
+The slacks below are from flat timing of T11 on S5. Both final netlists were linked and
+each level's SPEF read with its instance path, one mode and one corner a session, and
+each row is the worst path through that interface's pins of all four partitions. BIST is
+taken from the bist mode and scan from the shift mode, the rest from func.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 7 9 9 11 11 13
+
+   * - Interface
+     - Ports
+     - Dir
+     - Inside (ns)
+     - Left to the top (ns)
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - deal
+     - ``dl_valid``, ``dl_type``, ``dl_data``
+     - in
+     - 5.41
+     - 6.00
+     - +7.453
+     - +0.987
+     - +0.241
+   * - deal
+     - ``dl_ready``
+     - out
+     - 4.91
+     - 6.50
+     - +7.369
+     - +2.081
+     - +0.771
+   * - exchange
+     - ``xv_in``
+     - in
+     - 5.41
+     - 6.00
+     - +5.703
+     - +1.958
+     - +0.667
+   * - exchange
+     - ``xv_out``
+     - out
+     - 4.91
+     - 6.50
+     - +5.703
+     - +1.958
+     - +0.667
+   * - exchange
+     - ``xa_in``
+     - in
+     - 5.41
+     - 6.00
+     - +6.078
+     - +1.752
+     - +0.563
+   * - exchange
+     - ``xa_out``
+     - out
+     - 4.91
+     - 6.50
+     - +6.078
+     - +2.615
+     - +0.923
+   * - merge
+     - ``mg_valid``, ``mg_data``
+     - out
+     - 4.91
+     - 6.50
+     - +7.383
+     - +0.262
+     - +0.107
+   * - BIST
+     - ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_addr``, ``bist_value``
+     - in
+     - 5.41
+     - 6.00
+     - +7.596
+     - +1.374
+     - +0.429
+   * - BIST
+     - ``bist_fail``
+     - out
+     - 4.91
+     - 6.50
+     - +7.902
+     - +1.855
+     - +0.601
+   * - scan
+     - ``scan_en``, ``scan_in``
+     - in
+     - 43.65
+     - 6.00
+     - +41.913
+     - +1.157
+     - +0.385
+   * - scan
+     - ``scan_out``
+     - out
+     - 43.15
+     - 6.50
+     - +40.873
+     - +1.925
+     - +0.694
+   * - reset
+     - ``rst_n``
+     - in
+     - 5.41
+     - 6.00
+     - +7.009
+     - +2.114
+     - +0.686
+   * - strap
+     - ``lower_on_xv``
+     - in
+     - 5.41
+     - 6.00
+     - not timed
+     - not timed
+     - not timed
+
+The reset row is a recovery and a removal check. The strap is tied at the top, so no
+path reaches it. The ``xa_out`` pins of ``u_part0`` and ``u_part3`` are open.
+
+The same sessions split the worst setup path of each interface at the partition pin,
+against the partition's mean register clock arrival at the slow corner. The last column
+is the arrival at the pin on the path with the least hold slack, at the fast corner,
+after the partition's early mean register arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 18 18 34
+
+   * - Interface
+     - Dir
+     - Inside (ns)
+     - Outside (ns)
+     - At the pin for hold, fast (ns)
+   * - deal
+     - in
+     - 2.70 of 5.41
+     - 1.26 of 6.00
+     - 0.147
+   * - deal
+     - out
+     - 1.63 of 4.91
+     - 2.42 of 6.50
+     - 0.543
+   * - exchange ``xv_``
+     - in
+     - 2.01 of 5.41
+     - 3.70 of 6.00
+     - 0.303
+   * - exchange ``xv_``
+     - out
+     - 3.69 of 4.91
+     - 2.02 of 6.50
+     - 0.311
+   * - exchange ``xa_``
+     - in
+     - 1.60 of 5.41
+     - 3.73 of 6.00
+     - 0.218
+   * - exchange ``xa_``
+     - out
+     - 3.73 of 4.91
+     - 1.60 of 6.50
+     - 0.623
+   * - merge
+     - out
+     - 2.14 of 4.91
+     - 1.89 of 6.50
+     - 0.161
+   * - BIST
+     - in
+     - 1.60 of 5.41
+     - 2.22 of 6.00
+     - 0.321
+   * - BIST
+     - out
+     - 0.67 of 4.91
+     - 2.84 of 6.50
+     - 0.222
+   * - scan, shift
+     - in
+     - 1.40 of 43.65
+     - 6.34 of 6.00
+     - 0.190
+   * - scan, shift
+     - out
+     - 1.75 of 43.15
+     - 7.03 of 6.50
+     - 0.525
+   * - reset
+     - in
+     - 2.86 of 5.41
+     - 1.54 of 6.00
+     - 0.407
+
+The setup budgets are looser than every functional crossing needs. No path uses more
+than 3.73 ns on either side of a pin, against 4.91 to 6.50 ns. The exchange outputs come
+nearest, with 3.69 and 3.73 ns of their 4.91 ns spent inside the partition, while the
+inputs from the top's registers (deal, BIST, reset) reach the pins 1.26 to 2.22 ns after
+the partition's mean register clock.
+
+Scan is the one interface whose budget is tighter than the top's side needs. The top's
+own port budgets (4.7 ns in, 5.9 ns out) lie outside the block, and the wires run from
+the south edge, so ``scan_in`` reaches the partition 6.34 ns after its mean register
+clock and ``scan_out`` needs 7.03 ns beyond the pin. This costs nothing at the shift
+period, where the partition uses 1.40 and 1.75 ns and the chains keep over 40 ns.
+
+The hold budgets of 0 ns are conservative at the inputs. Every input arrives at least
+0.147 ns (deal, fast corner) after the partition's mean register clock, so part of the
+delay the partition's own repair put behind its input pins is not needed. For example
+``u_part1`` has a 0.96 ns ``sg13g2_dlygate4sd3_1`` right behind ``dl_valid``. The setup
+margin covers it. Only at the merge does the hold budget match the need. ``mg_data``
+changes 0.161 ns after the partition's mean register clock at the fast corner and the
+merge register keeps 0.107 ns, so it needs about 0.05 ns, which is what the 0.05 ns hold
+uncertainty of the partition's budget guarantees. The merge has the least hold slack of
+any crossing.
+
+In shift ``rst_n`` reaches the partitions' registers straight from the pin, bounded by
+one functional period (11.76 ns) in the top's constraints. Flat timing gives that path
++0.495 ns at the slow corner, the least slack of any crossing in shift.
+
+Not checked
+===========
+
+* The block is not signed off. The top's own logic fills 30% of the spine's placeable
+  block against the 58% target, because every layout at 58% overflowed global routing at the
+  block's south edge, where the pin wires arrive.
+* The skew inside a partition is 0.472 ns at the slow corner against its 0.3 ns share of
+  the budget. The flat skew over both levels, which the 0.8 ns limit judges, is 0.489 ns.
+* The top's antenna check does not cover wires that end on a partition's gates, because
+  the partition's abstract has no antenna figures. A diode stands beside every such pin
+  instead. The kit's stricter antenna deck marks two gates inside ``u_part0`` of the
+  assembled GDS at ratios of 201.1 and 200.0 against 200, and they are not repaired.
+* DRC inside the partitions is judged at the partition's own sign-off, since they are
+  black boxes at the top. The abutment with the two neighbours has not been checked,
+  because no layout of them is in the repository.
+* Flat timing was run at the slow and the fast corner only. The typical views come from
+  the same data and were not judged.
+* The drop along the TopMetal2 stripes from their ends was not analysed, because
+  sign-off holds the whole of every supply pin at the supply. Power gives an estimate.
+* Neither crosstalk nor dynamic IR drop was analysed. Timing uses 5% OCV derates, and
+  the drop is the static one.
+* The planted BIST fault covers 4 of the 16 SRAMs, one per partition, to keep
+  gate-level runs short, and it is placed by instance name.
+* The bench's ``testmode`` run covers capture with the synchronizer bypassed, not scan
+  shift. Shift is checked on the final netlists by the project's scan check.
+* The bench does not check ``scan_out``, nor ``out_data`` while ``out_valid`` is low,
+  since the specification defines neither.
+* The reset values of the partitions' gain sets cannot be observed, because every
+  sweep's header loads its set before the sweep's beats use it.

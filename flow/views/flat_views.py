@@ -1,0 +1,460 @@
+#!/usr/bin/env python3
+"""Flat timing reports and Liberty views of ssc_top assembled with its four partitions."""
+
+import argparse
+import concurrent.futures
+import datetime
+import os
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+CELLS = KIT / "sg13g2_stdcell" / "lib"
+SRAM = KIT / "sg13g2_sram" / "lib"
+CORNERS = {
+    "slow": {"spef": "slow_1p08V_125C.spef",
+             "libs": [CELLS / "sg13g2_stdcell_slow_1p08V_125C.lib",
+                      SRAM / "RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib"]},
+    "typ": {"spef": "typ_1p20V_25C.spef",
+            "libs": [CELLS / "sg13g2_stdcell_typ_1p20V_25C.lib",
+                     SRAM / "RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib"]},
+    "fast": {"spef": "fast_1p32V_m40C.spef",
+             "libs": [CELLS / "sg13g2_stdcell_fast_1p32V_m40C.lib",
+                      SRAM / "RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib"]},
+}
+MODES = ["func", "bist", "shift"]
+PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
+
+# Crossings are timed for setup at the slow corner and for hold at both.
+REPORT_CORNERS = {"slow": ["setup", "hold"], "fast": ["hold"]}
+CHECK_ORDER = [("setup", "slow"), ("hold", "slow"), ("hold", "fast")]
+
+# ports of ssc_part by interface
+INTERFACES = [
+    ("deal", ["dl_valid", "dl_type", "dl_data", "dl_ready"]),
+    ("xv", ["xv_in", "xv_out"]),
+    ("xa", ["xa_in", "xa_out"]),
+    ("merge", ["mg_valid", "mg_data"]),
+    ("bist", ["bist_en", "bist_men", "bist_wen", "bist_addr", "bist_value", "bist_fail"]),
+    ("scan", ["scan_en", "scan_in", "scan_out"]),
+    ("reset", ["rst_n"]),
+    ("strap", ["lower_on_xv"]),
+]
+INTERFACE_NAMES = [name for name, _ in INTERFACES]
+
+# States of a crossing without a timed path that the constraints or the structure
+# explain. Any other ("unconstrained", "undriven") fails.
+EXPLAINED = re.compile(r"^(constant [01]|tied [01]|unloaded|case analysis|false path)$")
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("target", choices=["reports", "liberty"])
+    parser.add_argument("--out", required=True, type=pathlib.Path, help="views folder")
+    parser.add_argument("--top-netlist", required=True, type=pathlib.Path)
+    parser.add_argument("--part-netlist", required=True, type=pathlib.Path)
+    parser.add_argument("--top-parasitics", required=True, type=pathlib.Path, help="folder with CORNER.spef")
+    parser.add_argument("--part-parasitics", required=True, type=pathlib.Path, help="folder with CORNER.spef")
+    parser.add_argument("--constraints", required=True, type=pathlib.Path, help="folder with MODE.sdc of ssc_top")
+    parser.add_argument("--partition-sdc", required=True, type=pathlib.Path)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds a session may take")
+    args = parser.parse_args()
+    for name in ("out", "top_netlist", "part_netlist", "top_parasitics", "part_parasitics",
+                 "constraints", "partition_sdc"):
+        path = getattr(args, name)
+        setattr(args, name, path if path.is_absolute() else (pathlib.Path.cwd() / path).resolve())
+    args.jobs = max(1, min(args.jobs, 4))
+    return args
+
+
+def inputs_missing(args, corners, modes):
+    needed = [args.top_netlist, args.part_netlist, args.partition_sdc]
+    needed += [args.constraints / f"{mode}.sdc" for mode in modes]
+    for corner in corners:
+        needed += CORNERS[corner]["libs"]
+        needed += [folder / CORNERS[corner]["spef"] for folder in (args.top_parasitics, args.part_parasitics)]
+    return [str(path) for path in needed if not path.is_file() or path.stat().st_size == 0]
+
+
+def session(name, script, environment, log, timeout):
+    """(output, problems) of one sta session; its output goes to log as well."""
+    started = time.monotonic()
+    environment = dict(os.environ, **environment)
+    try:
+        result = subprocess.run(["sta", "-no_splash", "-exit", str(script)], cwd=ROOT, env=environment,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=timeout)
+        text, code = result.stdout, result.returncode
+    except FileNotFoundError:
+        return "", [f"{name}: sta not found"]
+    except subprocess.TimeoutExpired as error:
+        text = error.stdout.decode(errors="replace") if isinstance(error.stdout, bytes) else (error.stdout or "")
+        log.write_text(text)
+        return text, [f"{name}: no end within {timeout} s, see {log}"]
+    log.write_text(text)
+    problems = [f"{name}: {line}" for line in text.splitlines() if line.startswith(("FAIL", "Error", "[ERROR", "Warning"))]
+    if code != 0 or "SESSION DONE" not in text.splitlines():
+        problems.append(f"{name}: stopped early (exit {code}), see {log}")
+    print(f"{name}: {time.monotonic() - started:.0f} s{', FAILED' if problems else ''}", flush=True)
+    return text, problems
+
+
+def design_environment(args, corner):
+    setting = CORNERS[corner]
+    return {"VIEWS_LIBS": " ".join(str(lib) for lib in setting["libs"]),
+            "VIEWS_TOP_NETLIST": str(args.top_netlist),
+            "VIEWS_PART_NETLIST": str(args.part_netlist),
+            "VIEWS_TOP_SPEF": str(args.top_parasitics / setting["spef"]),
+            "VIEWS_PART_SPEF": str(args.part_parasitics / setting["spef"])}
+
+
+def run_all(jobs, count):
+    """Run (name, function) pairs, at most count at once, and return their results by name."""
+    with concurrent.futures.ThreadPoolExecutor(max_workers=count) as pool:
+        futures = {name: pool.submit(function) for name, function in jobs}
+        return {name: future.result() for name, future in futures.items()}
+
+
+# budgets
+def partition_budgets(path):
+    """{port pattern: {"direction", "max", "min"}} from partition.sdc, and problems."""
+    values = {}
+    budgets = {}
+    problems = []
+    delay = re.compile(r"^set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+(\$\w+|[-\d.]+)\s+"
+                       r"\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.strip()
+        found = re.match(r"^set\s+(\w+)\s+([-\d.]+)\s*$", line)
+        if found:
+            values[found.group(1)] = float(found.group(2))
+            continue
+        if not line.startswith(("set_input_delay", "set_output_delay")):
+            continue
+        found = delay.match(line)
+        if not found:
+            problems.append(f"{path}:{number}: unparsed port delay: {line}")
+            continue
+        direction, side, amount, ports = found.groups()
+        if amount.startswith("$"):
+            if amount[1:] not in values:
+                problems.append(f"{path}:{number}: {amount} is not set before it is used")
+                continue
+            amount = values[amount[1:]]
+        for pattern in ports.strip("{}").split():
+            entry = budgets.setdefault(pattern, {"direction": direction})
+            entry[side] = float(amount)
+    return budgets, problems
+
+
+def budget_of(budgets, base):
+    """The budget of a port, or of bit 0 of a bus; SDC patterns know only * and ?."""
+    for pattern, entry in budgets.items():
+        expression = "".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern)
+        if re.fullmatch(expression, base) or re.fullmatch(expression, base + "[0]"):
+            return entry
+    return None
+
+
+def budget_text(budgets, interface, check, receiving):
+    """The partition's budget for a crossing: its input delay, or output delay, and both
+    for a path from one partition into another."""
+    side = "max" if check == "setup" else "min"
+    ports = dict(INTERFACES)[interface]
+    parts = []
+    for direction in (["output", "input"] if receiving == "both" else [receiving]):
+        amounts = sorted({budget_of(budgets, base)[side] for base in ports
+                          if budget_of(budgets, base)["direction"] == direction})
+        if amounts:
+            word = "in" if direction == "input" else "out"
+            parts.append(f"{word} {side} " + "/".join(f"{amount:.1f}" for amount in amounts))
+    return " + ".join(parts)
+
+
+# reports
+SECTIONS = ([f"{check} whole design" for check in ("setup", "hold")]
+            + [f"{check} inside {level}" for check in ("setup", "hold") for level in ["top"] + PARTITIONS]
+            + [f"crossings of {instance}" for instance in PARTITIONS])
+
+
+def parse_session(name, text, mode, corner):
+    """Records of one report session, and problems."""
+    records = {"crossings": [], "taps": [], "registers": []}
+    sections = {}
+    problems = []
+    checks = REPORT_CORNERS[corner]
+    number = r"-?\d+\.\d+"
+    for line in text.splitlines():
+        fields = line.split("\t")
+        kind = fields[0]
+        if kind not in ("SECTION", "CROSSING", "TAP", "REGISTERS"):
+            continue
+        shape = {"SECTION": 3, "CROSSING": 10, "TAP": 4, "REGISTERS": 7}[kind]
+        if len(fields) != shape:
+            problems.append(f"{name}: unparsed line: {line}")
+            continue
+        if kind == "SECTION":
+            if not fields[2].isdigit():
+                problems.append(f"{name}: unparsed line: {line}")
+                continue
+            sections[fields[1]] = int(fields[2])
+        elif kind == "CROSSING":
+            check, interface, source, sink, status, slack, port, start, end = fields[1:]
+            if check not in checks or interface not in INTERFACE_NAMES \
+                    or (status == "slack") != bool(re.fullmatch(number, slack)):
+                problems.append(f"{name}: unparsed line: {line}")
+                continue
+            if status != "slack" and not EXPLAINED.match(status):
+                problems.append(f"{name}: {interface} {source} -> {sink} {check}: {status}")
+            records["crossings"].append({"mode": mode, "corner": corner, "check": check, "interface": interface,
+                                         "from": source, "to": sink, "status": status,
+                                         "slack": float(slack) if status == "slack" else None,
+                                         "port": port, "start": start, "end": end})
+        elif kind == "TAP":
+            if not re.fullmatch(number, fields[3]):
+                problems.append(f"{name}: unparsed line: {line}")
+                continue
+            records["taps"].append((fields[1], fields[2], float(fields[3])))
+        else:
+            if not fields[3].isdigit() or not all(re.fullmatch(number, value) for value in fields[4:]):
+                problems.append(f"{name}: unparsed line: {line}")
+                continue
+            records["registers"].append((fields[1], fields[2], int(fields[3]), *map(float, fields[4:])))
+
+    for section in SECTIONS:
+        if section not in sections:
+            problems.append(f"{name}: no section '{section}'")
+        elif sections[section] == 0:
+            problems.append(f"{name}: section '{section}' is empty")
+    for instance in PARTITIONS:
+        for check in checks:
+            found = {row["interface"] for row in records["crossings"]
+                     if row["check"] == check and instance in (row["from"], row["to"])}
+            for interface in INTERFACE_NAMES:
+                if interface not in found:
+                    problems.append(f"{name}: no {check} crossing of {interface} at {instance}")
+    if mode == "func":
+        tapped = {instance for instance, _, _ in records["taps"]}
+        for instance in PARTITIONS:
+            if instance not in tapped:
+                problems.append(f"{name}: no tap of {instance}")
+        groups = {(level, kind) for level, kind, *_ in records["registers"]}
+        for group in [("top", "flops")] + [(instance, kind) for instance in PARTITIONS for kind in ("flops", "macros")]:
+            if group not in groups:
+                problems.append(f"{name}: no {group[1]} arrivals in {group[0]}")
+    return records, problems
+
+
+def direction_of(row):
+    return f"{row['from']} -> {row['to']}"
+
+
+def crossing_order(row):
+    instance = row["to"] if row["to"] in PARTITIONS else row["from"]
+    into = 0 if row["to"] == instance else 1
+    return (MODES.index(row["mode"]), PARTITIONS.index(instance), INTERFACE_NAMES.index(row["interface"]),
+            into, row["from"], CHECK_ORDER.index((row["check"], row["corner"])))
+
+
+def table(header, rows):
+    widths = [max(len(str(line[index])) for line in [header] + rows) for index in range(len(header))]
+    def line(cells):
+        return "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+    return [line(header), line(["-" * width for width in widths])] + [line(cells) for cells in rows]
+
+
+def source_lines(args):
+    return [f"Netlists: {args.top_netlist}, {args.part_netlist}",
+            f"Parasitics: {args.top_parasitics}, {args.part_parasitics} (per corner)",
+            f"Constraints: {args.constraints}/{{func,bist,shift}}.sdc, budgets from {args.partition_sdc}",
+            f"Written by flow/views/flat_views.py reports on {datetime.datetime.now():%Y-%m-%d %H:%M}."]
+
+
+def write_crossings(args, rows, budgets, path):
+    lines = ["Crossings of the partition boundaries in flat timing of ssc_top", ""]
+    lines += source_lines(args)
+    lines += ["",
+              "Slack is in ns, the worst over every path of the interface in that direction. The budget is",
+              "the partition's port delay in partition.sdc, in ns from the mean clock arrival at its",
+              "registers. A path from one partition into another uses the sender's output and the",
+              "receiver's input budget. Port is the partition port that the worst path crosses.",
+              "Where no path is timed the column gives the reason. 'constant' is a value that case",
+              "analysis holds at the pins, 'case analysis' a path that such a constant blocks further",
+              "on, 'false path' one that an exception of the SDC removes, 'tied' a strap tied in the",
+              "top, and 'unloaded' an output that nothing reads.", ""]
+    header = ["interface", "direction", "corner", "check", "worst slack", "budget", "port"]
+    for mode in MODES:
+        cells = []
+        for row in sorted((row for row in rows if row["mode"] == mode), key=crossing_order):
+            if row["to"] in PARTITIONS and row["from"] in PARTITIONS:
+                receiving = "both"
+            else:
+                receiving = "input" if row["to"] in PARTITIONS else "output"
+            slack = f"{row['slack']:.3f}" if row["slack"] is not None else row["status"]
+            cells.append([row["interface"], direction_of(row), row["corner"], row["check"], slack,
+                          budget_text(budgets, row["interface"], row["check"], receiving), row["port"]])
+        lines += [f"{mode} mode", ""] + table(header, cells) + [""]
+
+    # worst of each kind of crossing over the four partitions
+    lines += ["Worst over the four partitions", ""]
+    worst = {}
+    for row in rows:
+        if row["slack"] is None:
+            continue
+        kind = ("partition -> partition" if row["from"] in PARTITIONS and row["to"] in PARTITIONS
+                else "top -> partition" if row["to"] in PARTITIONS else "partition -> top")
+        key = (MODES.index(row["mode"]), INTERFACE_NAMES.index(row["interface"]), kind,
+               CHECK_ORDER.index((row["check"], row["corner"])))
+        if key not in worst or row["slack"] < worst[key]["slack"]:
+            worst[key] = row
+    cells = []
+    for key in sorted(worst):
+        row = worst[key]
+        cells.append([row["mode"], row["interface"], key[2], row["corner"], row["check"], f"{row['slack']:.3f}",
+                      direction_of(row)])
+    lines += table(["mode", "interface", "crossing", "corner", "check", "worst slack", "at"], cells)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_taps(args, found, path):
+    lines = ["Clock taps of the H-tree and insertion delay of ssc_top, func mode", ""]
+    lines += source_lines(args)
+    lines += ["",
+              "Times are in ns, the late arrival of the rising clock edge with the SDC's derates. They",
+              "count from the edge at the clk port and hold the delay of the port's driving cell",
+              "(sg13g2_buf_2 in top.sdc). A tap is the partition's own load on the clk net that enters",
+              "it. 'From tap' is the latest register arrival less the partition's tap.", ""]
+    for corner in ("slow", "fast"):
+        records = found[corner]
+        taps = {}
+        cells = []
+        for instance, pin, value in records["taps"]:
+            taps.setdefault(instance, []).append(value)
+            cells.append([instance, pin, f"{value:.3f}"])
+        tap = {instance: max(values) for instance, values in taps.items()}
+        spread = max(tap.values()) - min(tap.values())
+        lines += [f"{corner} corner", ""]
+        lines += table(["partition", "tap pin", "insertion to tap"], cells)
+        lines += ["", f"tap spread {1000 * spread:.0f} ps "
+                      f"(earliest {min(tap.values()):.3f}, latest {max(tap.values()):.3f})", ""]
+        cells = []
+        for level, kind, count, earliest, latest, mean in records["registers"]:
+            label = f"{level} {'flip-flops' if kind == 'flops' else 'SRAMs'}"
+            from_tap = f"{latest - tap[level]:.3f}" if level in tap else "-"
+            cells.append([label, count, f"{earliest:.3f}", f"{latest:.3f}", f"{mean:.3f}", from_tap])
+        everything = [entry for entry in records["registers"] if entry[1] == "flops"]
+        cells.append(["all flip-flops", sum(entry[2] for entry in everything),
+                      f"{min(entry[3] for entry in everything):.3f}", f"{max(entry[4] for entry in everything):.3f}",
+                      f"{sum(entry[2] * entry[5] for entry in everything) / sum(entry[2] for entry in everything):.3f}",
+                      "-"])
+        lines += table(["registers", "count", "earliest", "latest", "mean", "from tap"], cells) + [""]
+    path.write_text("\n".join(lines))
+
+
+def reports(args):
+    out = args.out / "reports"
+    logs = out / "logs"
+    logs.mkdir(parents=True, exist_ok=True)
+    for stale in [*out.glob("*.rpt"), *logs.glob("*.log"), out / "crossings_summary.txt", out / "tap_report.txt"]:
+        stale.unlink(missing_ok=True)
+    problems = [f"input: cannot read {path}" for path in inputs_missing(args, REPORT_CORNERS, MODES)]
+    if problems:
+        return problems
+    budgets, problems = partition_budgets(args.partition_sdc)
+    for _, bases in INTERFACES:
+        for base in bases:
+            entry = budget_of(budgets, base)
+            if entry is None or "max" not in entry or "min" not in entry:
+                problems.append(f"{args.partition_sdc}: no input or output delay of both sides for {base}")
+    if problems:
+        return problems
+
+    interfaces = " ".join(f"{name} {{{' '.join(bases)}}}" for name, bases in INTERFACES)
+    jobs = []
+    for mode in MODES:
+        for corner, checks in REPORT_CORNERS.items():
+            environment = dict(design_environment(args, corner), VIEWS_MODE=mode, VIEWS_CORNER=corner,
+                               VIEWS_SDC=str(args.constraints / f"{mode}.sdc"), VIEWS_OUT=str(out),
+                               VIEWS_INTERFACES=interfaces, VIEWS_CROSSING_CHECKS=" ".join(checks))
+            name = f"{mode}_{corner}"
+            jobs.append((name, lambda name=name, environment=environment:
+                         session(name, HERE / "reports.tcl", environment, logs / f"{name}.log", args.timeout)))
+    results = run_all(jobs, args.jobs)
+
+    crossings = []
+    taps = {}
+    for name, (text, found) in results.items():
+        problems += found
+        if found:
+            continue
+        mode, corner = name.split("_")
+        records, found = parse_session(name, text, mode, corner)
+        problems += found
+        crossings += records["crossings"]
+        if mode == "func":
+            taps[corner] = records
+        for check in ("setup", "hold", "crossings"):
+            report = out / f"{name}_{check}.rpt"
+            if not report.is_file() or report.stat().st_size == 0:
+                problems.append(f"{name}: no report {report}")
+    if problems:
+        return problems
+    write_crossings(args, crossings, budgets, out / "crossings_summary.txt")
+    write_taps(args, taps, out / "tap_report.txt")
+    return []
+
+
+# Liberty views
+def liberty(args):
+    out = args.out / "lib"
+    logs = out / "logs"
+    logs.mkdir(parents=True, exist_ok=True)
+    problems = [f"input: cannot read {path}" for path in inputs_missing(args, CORNERS, ["func"])]
+    if problems:
+        return problems
+
+    def view(corner):
+        library = f"ssc_top_{corner}"
+        view_path = out / f"{library}.lib"
+        ports = logs / f"{library}_ports.txt"
+        for stale in (view_path, ports):
+            stale.unlink(missing_ok=True)
+        environment = dict(design_environment(args, corner), VIEWS_SDC=str(args.constraints / "func.sdc"),
+                           VIEWS_LIBRARY=library, VIEWS_VIEW=str(view_path), VIEWS_PORTS=str(ports))
+        _, found = session(f"{library} write", HERE / "liberty.tcl", environment, logs / f"{library}.log",
+                           args.timeout)
+        if found:
+            return found, ""
+        text, found = session(f"{library} check", HERE / "liberty_check.tcl", environment,
+                              logs / f"{library}_check.log", args.timeout)
+        summary = [line for line in text.splitlines() if line.startswith(("PORTS", "ARCS", "HELD"))]
+        if not found and len(summary) != 3:
+            found = [f"{library} check: the check printed no summary"]
+        return found, "\n".join(f"{library}: {line}" for line in summary)
+
+    results = run_all([(corner, lambda corner=corner: view(corner)) for corner in CORNERS], args.jobs)
+    for corner, (found, summary) in results.items():
+        problems += found
+        if summary:
+            print(summary)
+    return problems
+
+
+def main():
+    args = arguments()
+    started = time.monotonic()
+    problems = reports(args) if args.target == "reports" else liberty(args)
+    for problem in problems:
+        print(f"FAIL {problem}")
+    verdict = "FAIL" if problems else "PASS"
+    print(f"VIEWS {args.target.upper()} {verdict} in {time.monotonic() - started:.0f} s")
+    sys.exit(1 if problems else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,39 @@
+# Flat timing reports and Liberty views of the assembled ssc_top, included by flow/views/rules.mk
+
+VIEWS_REPORTS_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+VIEWS_DIR ?= build/views
+
+# sign-off's final netlists and extraction of both levels
+VIEWS_FLAT_SIGNOFF ?= $(VIEWS_REPORTS_REPO)/build/signoff
+VIEWS_FLAT_TOP_NETLIST ?= $(VIEWS_FLAT_SIGNOFF)/ssc_top/layout/final.v
+VIEWS_FLAT_PART_NETLIST ?= $(VIEWS_FLAT_SIGNOFF)/ssc_part/layout/final.v
+VIEWS_FLAT_TOP_PARASITICS ?= $(VIEWS_FLAT_SIGNOFF)/ssc_top/parasitics
+VIEWS_FLAT_PART_PARASITICS ?= $(VIEWS_FLAT_SIGNOFF)/ssc_part/parasitics
+VIEWS_FLAT_CONSTRAINTS ?= $(VIEWS_REPORTS_REPO)/constraints/ssc_top
+VIEWS_FLAT_PARTITION_SDC ?= $(VIEWS_REPORTS_REPO)/constraints/ssc_part/partition.sdc
+
+# sta sessions at once, each on 4 threads, and the seconds one may take
+VIEWS_FLAT_JOBS ?= 3
+VIEWS_FLAT_TIMEOUT ?= 1800
+
+# Both targets hold one lock while they run, so that make -j never starts more than
+# VIEWS_FLAT_JOBS sta sessions at once. The lock lies beside the views folder because
+# every file in that folder must be a non-empty view or report.
+VIEWS_FLAT_LOCK ?= $(abspath $(VIEWS_DIR))_flat.lock
+VIEWS_FLAT = mkdir -p $(dir $(VIEWS_FLAT_LOCK)) && flock $(VIEWS_FLAT_LOCK) \
+  python3 $(VIEWS_REPORTS_REPO)/flow/views/flat_views.py \
+  --out $(abspath $(VIEWS_DIR)) \
+  --top-netlist $(VIEWS_FLAT_TOP_NETLIST) --part-netlist $(VIEWS_FLAT_PART_NETLIST) \
+  --top-parasitics $(VIEWS_FLAT_TOP_PARASITICS) --part-parasitics $(VIEWS_FLAT_PART_PARASITICS) \
+  --constraints $(VIEWS_FLAT_CONSTRAINTS) --partition-sdc $(VIEWS_FLAT_PARTITION_SDC) \
+  --jobs $(VIEWS_FLAT_JOBS) --timeout $(VIEWS_FLAT_TIMEOUT)
+
+.PHONY: views-reports views-liberty
+
+# flat reports per mode and corner, crossings_summary.txt and tap_report.txt in reports/
+views-reports:
+	$(VIEWS_FLAT) reports
+
+# lib/ssc_top_{slow,typ,fast}.lib, each written and then read back in a session of its own
+views-liberty:
+	$(VIEWS_FLAT) liberty
