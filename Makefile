@@ -52,7 +52,9 @@ SIGNOFF_STEPS = part-signoff part-clock top-signoff top-clock top-picture flat-t
 
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step FAILED"; }; \
+	  echo "== $$step"; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step FAILED"; }; \
+	  echo "== $$step took $$(( $$(date +%s) - start )) s"; \
 	done; exit $$status
 
 # own floorplan and scan check of the placed partition; the floorplan database, which

@@ -220,4 +220,4 @@ modes and corners.
      - 197 to 239
      - not routed
      - not measured
-     - this commit (``TOP_PORT_STRIP = 1``, ``TOP_SPINE_UTILIZATION = 0.58``, see closure.rst)
+     - b09ab77 (``TOP_PORT_STRIP = 1``, ``TOP_SPINE_UTILIZATION = 0.58``, see closure.rst)

@@ -30,7 +30,7 @@ POWER_PART ?= $(SIGNOFF_OUT)/ssc_part
 # TopMetal2 spacing of wide lines, on the top's GDS with the partitions in it
 TM2_GDS ?= $(CHECKS_REPO)/build/ssc_top/results/ihp-sg13g2/ssc_top/eco/6_final.gds
 
-.PHONY: xcheck scan-check flat-timing power-check tm2-check
+.PHONY: xcheck scan-check flat-timing power-check tm2-check antenna-strict
 
 xcheck:
 	status=0; \
@@ -60,3 +60,20 @@ tm2-check:
 	$(PYTHON_EXE) $(CHECKS_REPO)/tests/tm2/make_case.py $(CHECKS_BUILD)/tm2/tm2_spacing.gds
 	! $(PYTHON_EXE) $(CHECKS_REPO)/tests/tm2/tm2_spacing.py --gds $(CHECKS_BUILD)/tm2/tm2_spacing.gds --top tm2_spacing > $(CHECKS_BUILD)/tm2/bad_input.log
 	$(PYTHON_EXE) $(CHECKS_REPO)/tests/tm2/tm2_spacing.py --gds $(TM2_GDS) --top ssc_top
+
+# The kit's antenna deck in the stricter form of OpenROAD's IHP notes, which counts a
+# diode only where a lower metal joins it, on the assembled GDS. The deck is made at run
+# time from the kit's own. The partition's earlier GDS, whose two gates it marks, is the
+# bad input it was seen to fail on.
+ANTENNA_GDS ?= $(TM2_GDS)
+ANTENNA_TOP ?= ssc_top
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+antenna-strict:
+	mkdir -p $(CHECKS_BUILD)/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(CHECKS_BUILD)/antenna/strict.drc
+	rm -f $(CHECKS_BUILD)/antenna/antenna.lyrdb
+	$(PART_KLAYOUT) -b -r $(CHECKS_BUILD)/antenna/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_TOP) \
+	  -rd report=$(CHECKS_BUILD)/antenna/antenna.lyrdb > $(CHECKS_BUILD)/antenna/run.log 2>&1
+	python3 $(CHECKS_REPO)/tests/antenna/judge.py $(CHECKS_BUILD)/antenna/antenna.lyrdb
