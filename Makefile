@@ -46,7 +46,10 @@ clean:
 	rm -rf build/*
 
 # Both levels from the RTL to GDS, their sign-off, and the project's own checks on the
-# final data. Every step runs, and the target fails if any of them failed.
+# final data. Every step runs, and the target fails if any of them failed. After a change
+# that moves the main figures, SIGNOFF_ARGS=--record writes them to runs/signoff.csv,
+# which sign-off's record check compares later runs against.
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = part-signoff part-clock top-signoff top-clock top-picture flat-timing power-check \
   tm2-check antenna-strict scan-check xcheck views
 

@@ -95,7 +95,7 @@ part-abstract-final: part-eco
 PART_SIGNOFF_OUT = $(PART_REPO)/build/signoff/ssc_part
 
 part-signoff: part-eco
-	cd $(PART_REPO) && signoff run signoff/ssc_part.toml --out $(PART_SIGNOFF_OUT) -j 6
+	cd $(PART_REPO) && signoff run signoff/ssc_part.toml --out $(PART_SIGNOFF_OUT) -j 6 $(SIGNOFF_ARGS)
 
 PART_CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 PART_SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

@@ -111,7 +111,7 @@ top-picture: top-eco
 # sign-off of the routed top; it reads the partition's own sign-off report for the
 # blocks that it leaves black
 top-signoff: top-eco
-	cd $(TOP_REPO) && signoff run signoff/ssc_top.toml --out $(TOP_REPO)/build/signoff/ssc_top -j 6
+	cd $(TOP_REPO) && signoff run signoff/ssc_top.toml --out $(TOP_REPO)/build/signoff/ssc_top -j 6 $(SIGNOFF_ARGS)
 
 # The top's own clock figures on its extracted parasitics: its registers against their
 # 0.4 ns share of the skew (doc/spec.rst, Clocking), insertion and hold buffers. The flat
