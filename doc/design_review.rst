@@ -168,7 +168,7 @@ The last column names the bench runs and flow runs that cover each one.
    * - R22
      - The stock antenna repair after detailed routing aims at the limit itself, and ignores ``-ratio_margin`` there (a margin of 50 found nothing on a gate at 199.95). The kit's deck in its stricter form, which counts a diode only where a lower metal joins it, marked two gates in the partition at ratios of 200.4 and 211.9 against 200 on T11's assembled GDS.
      - low
-     - Fixed in the partition's step after detailed routing: a diode beside every gate over 90% of a limit as the router counts it, and beside every gate on a net that also reaches an SRAM, whose gate area hides the buffer's ratio from the router. In the trial on S5's global route both gates were clean, and one gate inside an SRAM, on a data input rerouted by the ECO, read 208.8.
+     - Open. Diodes beside every gate near a limit and on every net that reaches an SRAM cleared both gates in a trial, but in the clean run S6 they broke sign-off's own antenna check (two nets at 326 and 435) and the slew limit at six SRAM pins, so they were taken out. The two gates are listed.
      - ``make antenna-strict`` on the assembled GDS, runs/closure.rst
    * - R23
      - The plan routes the H-tree on TopMetal1 and TopMetal2, but global routing shares those layers with the pin wires in the spine. In T11 it put the upper half of the trunk (697 um) on Metal4 and the crossings to the taps on Metal5, although the clock nets were given TopMetal1 and TopMetal2.

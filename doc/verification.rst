@@ -131,8 +131,9 @@ of the bank schedule and fails when the table is smaller than the peak (3 entrie
 run, which passed at both with no stall. ``tests/floorplan/check.py`` holds a placed
 partition to its floorplan and scan targets.
 
-The checks on the final data run from ``make signoff`` and passed on S5 and T11. Each was
-seen to fail on a bad input, kept in tests/cases/ or built by the check itself.
+The checks on the final data run from ``make signoff``. Each was seen to fail on a bad
+input, kept in tests/cases/ or built by the check itself. Their results on the clean run
+are in runs/closure.rst.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +161,21 @@ seen to fail on a bad input, kept in tests/cases/ or built by the check itself.
      - TopMetal2 lines wider than 5 um that run within 5 um of another for over 50 um
      - a layout that ``tests/tm2/make_case.py`` draws with such a pair
    * - ``part-clock``, ``top-clock``
-     - insertion, skew, SRAM advance and hold-buffer share of each level
-     - the placed partition (8 misses), and the top with the partitions' clock pins
-       counted as flops (skew 2.206 ns)
+     - insertion, skew against the level's share, SRAM advance and hold-buffer share of
+       each level
+     - the placed partition (8 misses), the top with the partitions' clock pins
+       counted as flops (skew 2.206 ns), and S5 against the earlier 0.3 ns share
+   * - ``antenna-strict``
+     - the kit's antenna deck in the stricter form on the assembled GDS, every marked
+       gate a miss
+     - T11's assembled GDS (two gates, 211.9 and 200.4)
+   * - ``views``
+     - every hand-off view written and not empty, the assembled GDS with one top cell,
+       four partitions and 16 SRAMs, the LEF pins against the netlist, each SDC read back
+       in a fresh session, each Liberty view loaded with every port and its arcs
+     - nine bad inputs (an empty GDS path, a deleted partition, an extra port, a missing
+       supply pin, a misspelled port, a renamed reference register, an empty view, a
+       missing SPEF and a cut SPEF)
 
 Weaknesses
 ==========

@@ -83,3 +83,63 @@ block and 11.1% of the 868,088 um2 that the outline leaves to the top (the die l
 four partitions and the plain channel between their rows). The spine's area is fixed by
 the partitions' height and by the width that its 290 pin wires need, and no block in it
 that fits the top's 2,758 cells at 58% can take all those wires at its edge.
+
+Antenna ratios in the partition
+===============================
+
+The kit's antenna deck in the stricter form (it counts a diode only where a lower metal
+joins it to the gate, ``make antenna-strict``) marked two gates inside ``u_part0`` of
+T11's assembled GDS: the input of a buffer on a BIST address net at a cumulative ratio
+of 211.9 (201.8 up to Metal2) and a NOR input at 200.4, against 200. The partition alone
+(S5's GDS) gives the same two. The router's own check reads the NOR input at 199.95, and
+the buffer's net much lower, because it divides that net's metal by the gate area of the
+two SRAM pins on it as well.
+
+A trial of the fix reran S5's partition from its global route (commit 73f423b's hooks,
+6 threads). A ratio margin does not work after detailed routing: ``repair_antennas
+-ratio_margin 10`` found the same 21 violations as the stock repair, and with a margin of
+50 it found none on the routed block, where the NOR input stood at 199.95. The step after
+detailed routing therefore adds its own diodes, beside every gate that the router's check
+puts over 90% of a limit and beside every standard-cell gate on a net that also reaches
+an SRAM input::
+
+   Antenna margin: _13830_/A at 199.9 of 200 on Metal2
+   Antenna margin: 245 diodes on 232 nets
+
+The ECO after it then found 72 fanout violations, since the diodes count as loads, and
+inserted 80 buffers; its own repair added 16 diodes on 6 rerouted nets. On the trial's
+GDS both gates are clean, and the strict deck marks one other, inside ``u_bank1``'s SRAM
+on a data input (``A_DIN[51]``) at 208.8 on Metal4. The router's check reads that pin at
+185.2; the margin step leaves macro pins out, and the ECO rerouted the net after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition GDS
+     - Gates marked by the strict deck
+   * - S5
+     - buffer on a BIST address net 211.9, NOR input 200.4
+   * - trial (margin diodes, then the ECO)
+     - SRAM data input 208.8
+
+The clean run S6 (commit 22b4ef5, ``make signoff SIGNOFF_ARGS=--record`` from an empty
+build, 8 threads) took this step into the whole flow. The margin step put 241 diodes on
+228 nets, the ECO then found 78 fanout violations and inserted 82 buffers, and the
+partition's sign-off failed where S5 had passed::
+
+   FAIL  antenna      0 of 1 items passed, 40 s
+     fail nets: 2 nets break an antenna rule: net5792 on Metal3 at u_bank1.u_macro/A_DIN[26]
+     (ratio 326.45, at most 200.00), u_bank0.bist_address_gated[1] on Metal3 at place6321/A
+     (ratio 435.08, at most 200.00)
+   FAIL  electrical   25 of 28 items passed, 286 s
+     fail slew/func/slow_1p08V_125C: 6 pins over; worst u_bank3.u_macro/A_BIST_BM[33]
+     0.7607 ns (at most 0.5952)
+   SIGNOFF FAIL ssc_part (not signed off): 27 passed; failed: antenna, electrical
+
+The diodes load the BIST nets that fan out to two SRAMs, and the ECO's fanout buffers
+split nets between a gate and its diode, so the fix broke two checks that sign-off
+makes in order to mend one that it does not. The step was taken out again, S6 was
+stopped after the partition's sign-off (setup +0.661 ns, hold +0.065 ns, clock skew
+0.426 ns slow), and the clean run was started again as S7 and T13 with the partition's
+flow of S5. The two gates stay, listed in signoff/pending.
+

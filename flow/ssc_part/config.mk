@@ -104,9 +104,6 @@ export SLEW_MARGIN = 40
 export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PART_FLOW)/global_route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
-# After detailed routing the antennas are repaired by our own hook, with a margin.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export POST_DETAIL_ROUTE_TCL = $(PART_FLOW)/detail_route_post.tcl
 
 # No decap among the fillers. They go in after detailed routing, because the antenna
 # repair that follows it needs free sites for its diodes.
