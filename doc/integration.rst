@@ -5,8 +5,8 @@ Mousebird-SSC integration
 Mousebird-SSC is delivered as one hard block, ``ssc_top``, with its four partitions
 ``ssc_part`` and their 16 SRAMs inside. It is built in IHP SG13G2 on all seven metal
 layers, Metal1 to TopMetal2, and runs on one clock, ``clk``, at 11.76 ns. The figures
-here come from the layouts of sign-off runs T11 (top) and S5 (partition) unless a row
-says otherwise.
+here come from the clean sign-off run, T13 (top) on S7 (partition), unless a row says
+otherwise.
 
 Outline and abutment
 ====================
@@ -84,11 +84,11 @@ pass over the block. Inside, the stripes meet each partition's TopMetal1 stripes
 spine's TopMetal1 straps through vias.
 
 Sign-off's power run gives 163 mW for the whole block at the typical corner in the
-bench workload (T11, with each partition at its S5 figure of 39 mW), about 136 mA per
+bench workload (T13, with each partition at its S7 figure of 39 mW), about 136 mA per
 rail at 1.2 V.
 
-The static drop is limited to 3% per rail. The block's own grid takes 0.19% of it on
-VDD (0.06% in the top and 0.13% in a partition) and 0.14% on VSS (0.06% and 0.08%).
+The static drop is limited to 3% per rail. The block's own grid takes 0.13% of it on
+VDD (0.05% in the top and 0.08% in a partition) and 0.12% on VSS (0.06% and 0.06%).
 The analysis holds every supply pin at the ideal voltage, and the pins are the whole
 stripes, so the drop along a stripe from its ends is not in these figures. A stripe is
 about 11.3 ohm from end to end (0.0145 ohm per square over 3,751.68 by 4.8 um). If the
@@ -105,28 +105,28 @@ and the chip must reach it on TopMetal1. The block's constraints put no source l
 on ``clk``. They time the block from its pin and count the port delays from the mean
 clock arrival at the block's registers. The chip's tree should therefore clock the
 neighbours' registers when the block's registers see ``clk``, which in flat timing of
-T11 is 2.20 ns after the pin at the slow corner and 0.98 ns at the fast corner (midway
-between early and late arrival, averaged over all 9,880 flip-flops).
+T13 is 2.31 ns after the pin at the slow corner and 1.04 ns at the fast corner (the late
+arrival, averaged over all 9,880 flip-flops).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Figure, T11 flat
+   * - Figure, T13 flat
      - Slow
      - Fast
    * - Arrival at the four partition taps
-     - 0.733 to 0.743 ns
-     - 0.329 to 0.339 ns
+     - 0.713 to 0.737 ns
+     - 0.325 to 0.344 ns
    * - Mean register arrival
-     - 2.20 ns
-     - 0.98 ns
+     - 2.31 ns
+     - 1.04 ns
    * - Insertion, ``clk`` pin to the latest flip-flop
-     - 2.648 ns
-     - 1.167 ns
+     - 2.594 ns
+     - 1.163 ns
    * - Spread over all flip-flops
-     - 0.489 ns
-     - 0.174 ns
+     - 0.462 ns
+     - 0.208 ns
 
 The specification allows at most 5.1 ns of insertion and 0.8 ns of spread. The tree
 inside is a scripted H-tree in the spine with one tap per partition (specification,
@@ -275,7 +275,8 @@ a partition keeps 11.76 - 0.35 - 6.0 = 5.41 ns behind an input pin and
 the neighbour partition. In shift the period is 50 ns and the partition keeps 43.65 and
 43.15 ns.
 
-The slacks below are from flat timing of T11 on S5. Both final netlists were linked and
+The slacks below are from flat timing of the clean run, T13 on S7 (the view set's
+crossing report). Both final netlists were linked and
 each level's SPEF read with its instance path, one mode and one corner a session, and
 each row is the worst path through that interface's pins of all four partitions. BIST is
 taken from the bist mode and scan from the shift mode, the rest from func.
@@ -297,97 +298,97 @@ taken from the bist mode and scan from the shift mode, the rest from func.
      - in
      - 5.41
      - 6.00
-     - +7.453
-     - +0.987
-     - +0.241
+     - +7.731
+     - +0.949
+     - +0.195
    * - deal
      - ``dl_ready``
      - out
      - 4.91
      - 6.50
-     - +7.369
-     - +2.081
-     - +0.771
+     - +7.174
+     - +2.167
+     - +0.834
    * - exchange
      - ``xv_in``
      - in
      - 5.41
      - 6.00
-     - +5.703
-     - +1.958
-     - +0.667
+     - +5.544
+     - +1.845
+     - +0.622
    * - exchange
      - ``xv_out``
      - out
      - 4.91
      - 6.50
-     - +5.703
-     - +1.958
-     - +0.667
+     - +5.544
+     - +1.845
+     - +0.622
    * - exchange
      - ``xa_in``
      - in
      - 5.41
      - 6.00
-     - +6.078
-     - +1.752
-     - +0.563
+     - +6.066
+     - +1.602
+     - +0.466
    * - exchange
      - ``xa_out``
      - out
      - 4.91
      - 6.50
-     - +6.078
-     - +2.615
-     - +0.923
+     - +6.066
+     - +2.678
+     - +0.917
    * - merge
      - ``mg_valid``, ``mg_data``
      - out
      - 4.91
      - 6.50
-     - +7.383
-     - +0.262
-     - +0.107
+     - +7.286
+     - +0.314
+     - +0.143
    * - BIST
      - ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_addr``, ``bist_value``
      - in
      - 5.41
      - 6.00
-     - +7.596
-     - +1.374
-     - +0.429
+     - +7.643
+     - +1.181
+     - +0.344
    * - BIST
      - ``bist_fail``
      - out
      - 4.91
      - 6.50
-     - +7.902
-     - +1.855
-     - +0.601
+     - +7.801
+     - +2.017
+     - +0.702
    * - scan
      - ``scan_en``, ``scan_in``
      - in
      - 43.65
      - 6.00
-     - +41.913
-     - +1.157
-     - +0.385
+     - +41.754
+     - +1.256
+     - +0.395
    * - scan
      - ``scan_out``
      - out
      - 43.15
      - 6.50
-     - +40.873
-     - +1.925
-     - +0.694
+     - +40.772
+     - +1.843
+     - +0.697
    * - reset
      - ``rst_n``
      - in
      - 5.41
      - 6.00
-     - +7.009
-     - +2.114
-     - +0.686
+     - +6.619
+     - +2.080
+     - +0.696
    * - strap
      - ``lower_on_xv``
      - in
@@ -400,7 +401,7 @@ taken from the bist mode and scan from the shift mode, the rest from func.
 The reset row is a recovery and a removal check. The strap is tied at the top, so no
 path reaches it. The ``xa_out`` pins of ``u_part0`` and ``u_part3`` are open.
 
-The same sessions split the worst setup path of each interface at the partition pin,
+Sessions on T11 and S5 split the worst setup path of each interface at the partition pin,
 against the partition's mean register clock arrival at the slow corner. The last column
 is the arrival at the pin on the path with the least hold slack, at the fast corner,
 after the partition's early mean register arrival.
@@ -493,7 +494,7 @@ delay the partition's own repair put behind its input pins is not needed. For ex
 ``u_part1`` has a 0.96 ns ``sg13g2_dlygate4sd3_1`` right behind ``dl_valid``. The setup
 margin covers it. Only at the merge does the hold budget match the need. ``mg_data``
 changes 0.161 ns after the partition's mean register clock at the fast corner and the
-merge register keeps 0.107 ns, so it needs about 0.05 ns, which is what the 0.05 ns hold
+merge register keeps 0.107 ns (T11 on S5; 0.143 ns in T13), so it needs about 0.05 ns, which is what the 0.05 ns hold
 uncertainty of the partition's budget guarantees. The merge has the least hold slack of
 any crossing.
 

@@ -143,3 +143,77 @@ stopped after the partition's sign-off (setup +0.661 ns, hold +0.065 ns, clock s
 0.426 ns slow), and the clean run was started again as S7 and T13 with the partition's
 flow of S5. The two gates stay, listed in signoff/pending.
 
+
+Clean run S7 and T13
+====================
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran on a fresh clone of commit
+58951e2 with an empty build folder. The flows used 8 threads, ``signoff`` 6 cores, the
+clock scripts and each flat session 4 threads. The figures of both levels are recorded in
+runs/signoff.csv by that run. Wall time of each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time (s)
+     - Result
+   * - ``part-signoff`` (partition flow, ECO and sign-off)
+     - 3,276
+     - ``SIGNOFF PASS ssc_part``, 29 passed
+   * - ``part-clock``
+     - 11
+     - pass: skew 0.437 / 0.158 ns (slow / fast) against 0.55 ns, SRAM advance 0.295 to
+       0.387 ns, hold buffers 3.1%
+   * - ``top-signoff`` (partition views, top flow, ECO and sign-off)
+     - 1,663
+     - ``SIGNOFF PASS ssc_top``, 30 passed
+   * - ``top-clock``
+     - 5
+     - pass: skew 0.060 / 0.030 ns against 0.4 ns, hold buffers 2.4%
+   * - ``top-picture``
+     - 12
+     - runs/ssc_top_routed.png
+   * - ``flat-timing``
+     - 114
+     - FLAT FAIL, one item (below)
+   * - ``power-check``
+     - 13
+     - pass: 0.13% VDD and 0.12% VSS summed, grid current at most 13% of its limit
+   * - ``tm2-check``
+     - 2
+     - pass
+   * - ``antenna-strict``
+     - 416
+     - pass: no gate marked
+   * - ``scan-check``
+     - 70
+     - pass, all ten chains
+   * - ``xcheck``
+     - 12
+     - pass, RTL and final netlists
+   * - ``views``
+     - 169
+     - pass: 25 views written and checked
+
+The partition's layout is close to S5's but not the same (setup +1.022 ns against
++1.097 ns, 318,081 against 316,887 um2 of cells), since S5 was built in steps over
+several sessions. The two gates that the strict antenna deck marked in S5 do not occur
+in S7, and the deck marks nothing in the assembled GDS of T13.
+
+Flat timing passed in func and bist at both corners: setup +0.768 ns, hold +0.197 ns
+slow and +0.041 ns fast, insertion 2.594 / 1.163 ns, tap spread 24 / 18 ps, skew over
+all 9,880 flops 0.462 / 0.208 ns. In shift at the slow corner it missed by 12 ps::
+
+   FAIL shift slow setup: worst slack -0.012 ns, 16 endpoints negative, worst at
+     u_part0/u_filter.g_gain_set[1].gains_q[22]$_DFF_PN0_/RESET_B from rst_n
+   note: shift slow setup misses start at 16 ports and 0 registers
+
+In shift the synchronizer is bypassed and ``rst_n`` drives every flop's reset pin
+directly, under its ``set_max_delay`` of 11.76 ns. T11 on S5 met it by +0.495 ns, so
+the path lost 0.507 ns between the two layouts; which part of the reset net grew was not
+read in this session. The top's own sign-off, which sees the partition through its view,
+passes shift at +0.535 ns. The miss is listed in signoff/pending and not repaired.
+
+The H-tree's taps spread by 24 ps where T11 had 10 ps. The script now finds the root and
+centre by query (commit b15c5be), and the trunk still runs partly on Metal4 (review R23).

@@ -221,3 +221,33 @@ modes and corners.
      - not routed
      - not measured
      - b09ab77 (``TOP_PORT_STRIP = 1``, ``TOP_SPINE_UTILIZATION = 0.58``, see closure.rst)
+   * - S6
+     - ssc_part
+     - GDS, ECO, whole sign-off (fail: antenna, electrical)
+     - +0.661
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 320,000
+     - 22b4ef5 (antenna margin diodes, see closure.rst)
+   * - S7
+     - ssc_part
+     - clean make signoff: GDS, ECO, whole sign-off (pass)
+     - +1.022
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 318,081
+     - 58951e2
+   * - T13
+     - ssc_top
+     - clean make signoff: GDS, ECO, whole sign-off (pass), flat timing (one miss)
+     - +1.052
+     - 0
+     - +0.144
+     - 0
+     - 0
+     - 95,893
+     - 58951e2

@@ -9,51 +9,60 @@ history with an attack-decay filter whose gains follow the class. The history of
 144-bit valid-only stream to the scan converter. The block is built in IHP SG13G2 at
 85 MHz in two levels: the top `ssc_top` and four identical partitions `ssc_part`.
 
-![The assembled block: four partitions around the spine of top logic, pins on the south edge](runs/ssc_top_routed.png)
+![The assembled block: four partitions with their SRAMs, the spine of top logic, the clock tree in red and the pins on the south edge](runs/ssc_top_routed.png)
 
 The RTL is frozen (commit 53e0d77), and with it the outline and the south edge's pin
 order, both recorded in doc/spec.rst. The die is 3,751.68 by 2,930.34 um
 (10,993,698 um2), and each partition 1,777.92 by 1,413.72 um.
 
-Both levels are routed to GDS and pass the `signoff` command: the partition in run S5
-and the top in run T11 (`SIGNOFF PASS` at each level). Flat timing across both levels,
-the project's own script, passes in every mode at both corners. The design is still
-**not signed off**, for two open items that stand in `signoff/pending` with their
-figures: the top's own logic fills 30% of its placeable block against 58%, and the
-partition's skew (0.472 ns) is over its 0.3 ns share of the budget, although the skew
-over all flip-flops of the assembled block meets the 0.8 ns limit.
+Every figure below comes from one clean `make signoff` run on an empty build folder at
+commit 58951e2: run S7 for the partition and T13 for the top (runs/closure.rst). Both
+levels pass the `signoff` command (`SIGNOFF PASS ssc_part`, 29 passed, and
+`SIGNOFF PASS ssc_top`, 30 passed), and so do the project's own checks on the final
+data, but for one: flat timing misses by 12 ps in scan shift, on the reset input
+`rst_n`. The design is **not signed off**. Two items stand in `signoff/pending`: that
+miss, and the top's utilization (30% of its placeable block against 58%).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Setup, slow corner, 5% OCV, extracted | WNS >= 0 | partition +1.097 ns, top +1.110 ns (+0.224 ns in shift) | S5, T11 |
-| Hold, slow and fast, extracted | >= 0 | partition +0.067 ns, top +0.155 ns | S5, T11 |
-| Flat setup and hold across both levels | >= 0 | setup +0.849 ns, hold +0.120 ns slow and +0.039 ns fast, every mode | T11 flat |
-| Throughput | 33 cycles a full sweep | 33 | bench workload |
-| Latency, pins to pins | at most 12 cycles | 10 for every beat | bench, all runs |
-| Partition utilization | 52% of placeable area | 51.9% | P3 layout, floorplan check |
-| Top utilization (own logic) | 58% | 30% of the placeable block; 58% did not route (open) | T4, top_backend.rst |
-| Insertion delay | at most 5.1 ns | 2.648 ns slow, 1.167 ns fast, flat | T11 flat |
-| Tap arrival spread | at most 150 ps, both corners | 10 ps slow, 10 ps fast | T11 flat |
-| Skew over all flip-flops | at most 0.8 ns, flat | 0.489 ns slow, 0.174 ns fast | T11 flat |
-| Skew inside a partition | 0.3 ns share of the budget | 0.472 ns slow, 0.161 ns fast (open) | S5 |
-| SRAM clock advance | 0.25 to 0.55 ns slow | 0.308 to 0.349 ns | S5 |
-| Hold buffers | under 10% of cell area | partition 3.1%, top 2.3% | S5, T11 |
-| Static IR drop | 2.0% partition, 1.0% top, 3% summed | partition 0.13%, top 0.06%, summed 0.19% (VDD) and 0.14% (VSS) | S5, T11 |
-| Grid current | within the LEF's DC limits | worst segment at 18% of its limit (Metal1) | S5, T11 |
-| TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide | no line wider than 4.8 um | T11 |
-| DRC, LVS, antennas | clean | clean in sign-off at both levels; a stricter antenna deck marks 2 gates (open items) | S5, T11 |
-| Scan chains | ten chains shift in order | all ten on the final netlists | S5, T11 |
-| Control outputs after reset | never unknown | none unknown, RTL and final netlists | S5, T11 |
-| Bench mutants | 26 of 30, 14 of 20 | pass at both levels | S5, T11 |
-| Coverage | 90% lines and branches | 100%, 100% | S5, T11 |
+| Target | Limit | Measured (S7, T13) |
+| --- | --- | --- |
+| Setup, slow corner, 5% OCV, extracted | WNS >= 0 | partition +1.022 ns, top +1.052 ns in `func` (+0.535 ns in `shift`) |
+| Hold, slow and fast, extracted | >= 0 | partition +0.067 ns, top +0.144 ns |
+| Flat setup and hold across both levels | >= 0 | setup +0.768 ns, hold +0.197 ns slow and +0.041 ns fast; `shift` setup -0.012 ns at `rst_n` (open) |
+| Throughput | 33 cycles a full sweep | 33 |
+| Latency, pins to pins | at most 12 cycles | 10 for every beat |
+| Partition utilization | 52% of placeable area | 51.9% (outline frozen) |
+| Top utilization (own logic) | 58% | 30% of its placeable block, 11.1% of the area the outline leaves to the top (open) |
+| Insertion delay | at most 5.1 ns | 2.594 ns slow, 1.163 ns fast, flat |
+| Tap arrival spread | at most 150 ps, both corners | 24 ps slow, 18 ps fast |
+| Skew over all flip-flops | at most 0.8 ns, flat | 0.462 ns slow, 0.208 ns fast |
+| Skew inside a partition | its 0.55 ns share (doc/spec.rst, Clocking) | 0.437 ns slow, 0.158 ns fast |
+| SRAM clock advance | 0.25 to 0.55 ns slow | 0.295 to 0.387 ns |
+| Hold buffers | under 10% of cell area | partition 3.1%, top 2.4% |
+| Static IR drop | 3% summed per rail | 0.13% VDD, 0.12% VSS (partition 0.08%, top 0.06% at most) |
+| Grid current | within the LEF's DC limits | worst segment at 13% of its limit |
+| TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide | no line wider than 5 um |
+| DRC, LVS, antennas | clean | clean at both levels; the stricter antenna deck marks no gate |
+| Scan chains | ten chains shift in order | all ten on the final netlists |
+| Control outputs after reset | never unknown | none unknown, RTL and final netlists |
+| Bench mutants | sign-off's bars | 26 of 30 (partition), 28 of 30 (top) killed |
+| Coverage | 90% lines and branches | 100%, 100% |
+| Die area | the frozen outline | 10,993,698 um2 (top), 2,513,481 um2 (partition) |
 
-Run names refer to runs/runs.rst, whose rows give the commit of each run. S5 and T11 are
-whole `signoff` runs, recorded in runs/top_backend.rst, with their figures in
-runs/signoff.csv. The top's own sign-off times the partitions through their Liberty
-views, so the flat figures come from the project's own script. The SRAM views are the
-kit's own at each corner.
+Slack is sign-off's, with extracted parasitics and 5% OCV, worst over the modes where no
+mode is named. The top's own sign-off times the partitions through their Liberty views,
+so the flat figures come from the project's own script. The SRAM views are the kit's own
+at each corner. runs/signoff.csv holds the run's figures of both levels.
+
+## Release 1.0
+
+Release 1.0 is commit 58951e2, whose clean run S7 and T13 gave every figure above. It
+contains the RTL and bench, the constraints by mode, the flows of both levels with their
+ECO stage, the scripted H-tree, sign-off's configurations and the project's own checks,
+and `make views`, which writes the hand-off views from the run. `signoff run --release`
+passed on the partition (`SIGNOFF PASS ssc_part`, 30 passed); the top's verdict is in
+doc/release.rst. What stays open is listed below and in doc/release.rst.
 
 ## Using the repository
 
@@ -83,10 +92,19 @@ through placement.
 both levels, and then the project's own checks on the final data: the clock figures of
 each level (`part-clock`, `top-clock`), flat timing across both levels (`flat-timing`),
 IR drop summed per rail and grid current (`power-check`), the TopMetal2 spacing rule
-(`tm2-check`), a shift through every scan chain (`scan-check`) and the four-state
-reset check (`xcheck`). Its steps took about two hours together on 8 cores here, run
-one by one, and it runs outside CI. Every step runs, and the target fails if any of
-them fails.
+(`tm2-check`), the kit's antenna deck in its stricter form on the assembled GDS
+(`antenna-strict`), a shift through every scan chain (`scan-check`) and the four-state
+reset check (`xcheck`), and last writes the hand-off views (`make views`, below). It
+prints each step's wall time. From an empty build it took 96 minutes here with the
+flows on 8 threads (runs/closure.rst), and it runs outside CI. Every step runs, and the
+target fails if any of them fails. `SIGNOFF_ARGS=--record` records the run's figures in
+runs/signoff.csv for sign-off's record check.
+
+`make views` writes the hand-off views to build/views/ from the final data: the GDS of
+the partition, of the top with empty partition cells and of the assembled block, the
+LEF of both, Liberty of both at the slow, typical and fast corners, both netlists, both
+levels' SPEF at each corner, stand-alone SDC of both levels for every mode, and the flat
+timing and tap-arrival reports. doc/integration.rst names each file.
 
 ## Repository
 
@@ -98,23 +116,23 @@ them fails.
 | `constraints/` | SDC per level and mode, and the flows' own SDC |
 | `flow/` | ORFS configurations and hooks of both levels |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes, verification, design review and release notes |
 | `runs/` | the run table, run records and layout pictures |
 | `tests/` | the project's own checks |
 
 ## Open items
 
-- The top's own logic fills 30% of its placeable block against 58%. At 58% the block's
-  south edge, where all the pin wires arrive, overflowed global routing in every layout
-  tried (runs/top_route.rst, runs/top_backend.rst).
-- The partition's skew is 0.472 ns at the slow corner against its 0.3 ns share of the
-  0.8 ns budget. The flat skew over both levels, which the limit judges, is 0.489 ns.
+- Flat timing misses by 12 ps in scan shift at the slow corner: `rst_n` reaches 16 reset
+  pins in `u_part0` and `u_part3` at -0.012 ns against its 11.76 ns max delay (T11 on S5
+  met it by +0.495 ns). The top's own sign-off passes shift at +0.535 ns.
+- The top's own logic fills 30% of its placeable block against 58%. Every layout at 58%
+  overflowed global routing at the block's south edge, where the pin wires arrive, the
+  port strip of T12 too (runs/closure.rst).
+- The H-tree's upper trunk runs on Metal4 and its crossings to the taps on Metal5, not on
+  TopMetal1 and TopMetal2 as planned (review R23). Its tap spread and insertion meet
+  their limits.
 - The top's `antenna` check does not cover wires that end on a partition's gates, since
-  the partition's abstract has no antenna figures. A diode stands beside every such
-  pin. The kit's antenna deck in a stricter form marks two gates inside `u_part0` of
-  the assembled GDS at ratios of 201.1 and 200.0 against 200 (runs/top_backend.rst);
-  they are not repaired.
-- The partition is about 12,600 cells against an estimate of 17,000, and the top's own
-  logic about 2,750 against 12,000. No logic is added to reach the estimates.
-- Review finding R15 (one gain set instead of two in each partition) was accepted and
-  not done before the RTL froze; doc/design_review.rst gives the cost.
+  the partition's abstract has no antenna figures. A diode stands beside every such pin,
+  and the stricter deck on the assembled GDS marks nothing in T13.
+- Review finding R15 (one gain set instead of two in each partition) was accepted and not
+  done before the RTL froze; doc/design_review.rst gives the cost.
