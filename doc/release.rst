@@ -1,0 +1,75 @@
+===========================
+Mousebird-SSC release 1.0
+===========================
+
+Release 1.0 is commit 58951e2 of this repository. The clean ``make signoff`` run on an
+empty build folder at that commit (S7 for the partition, T13 for the top, recorded in
+runs/closure.rst) gave the layouts, the figures in the README and the hand-off views that
+``make views`` writes to build/views/. No tag was set.
+
+Contents
+========
+
+* RTL of both levels (frozen at commit 53e0d77) and the self-checking bench with its
+  reference model and vectors
+* constraints of both levels for the ``func``, ``bist`` and ``shift`` modes
+* the flows of both levels on OpenROAD-flow-scripts, with the floorplan, power grid,
+  scan, placement, scripted H-tree, routing and ECO hooks
+* sign-off configurations with the locked limits, the project's own checks and
+  ``signoff/pending``
+* ``make views``: GDS, LEF, Liberty at three corners, netlists, SPEF at three corners and
+  stand-alone SDC of both levels, with the flat timing and tap-arrival reports
+* the specification, interface, integration notes, verification, design review and the
+  run records
+
+Verdicts
+========
+
+``signoff run --release`` ran on the clean run's data at both levels, after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``signoff run`` in ``make signoff``
+     - ``signoff run --release``
+   * - ``ssc_part``
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``ssc_top``
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
+
+The project's own checks in the same run passed but for flat timing, which misses by
+12 ps in ``shift`` at the slow corner (below). ``make signoff`` therefore ended with a
+failure, and the design is not signed off.
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Where
+   * - Flat timing, ``shift``, slow corner: ``rst_n`` to 16 reset pins in ``u_part0`` and
+       ``u_part3``
+     - -0.012 ns against the 11.76 ns max delay (T11 on S5: +0.495 ns)
+     - signoff/pending ``flat_timing``
+   * - The top's own logic against 58% utilization
+     - 30% of its placeable block, 11.1% of the area that the outline leaves to the top
+     - signoff/pending ``top_utilization``, runs/closure.rst (T12)
+   * - The H-tree's upper trunk and tap crossings are on Metal4 and Metal5, not on
+       TopMetal1 and TopMetal2
+     - tap spread 24 / 18 ps, insertion 2.594 / 1.163 ns (within their limits)
+     - doc/design_review.rst R23
+   * - One gain set in each partition where the review asked for two
+     - accepted at the RTL freeze
+     - doc/design_review.rst R15
+
+Not checked in this release: wires from the top onto a partition's gates in the top's
+``antenna`` check (the abstract has no antenna figures; a diode stands at each such pin,
+and the stricter deck on the assembled GDS marks nothing), crosstalk and dynamic IR drop
+(no check for them), and the chip-level use of the views (doc/integration.rst lists
+what each view leaves out).

@@ -61,8 +61,10 @@ Release 1.0 is commit 58951e2, whose clean run S7 and T13 gave every figure abov
 contains the RTL and bench, the constraints by mode, the flows of both levels with their
 ECO stage, the scripted H-tree, sign-off's configurations and the project's own checks,
 and `make views`, which writes the hand-off views from the run. `signoff run --release`
-passed on the partition (`SIGNOFF PASS ssc_part`, 30 passed); the top's verdict is in
-doc/release.rst. What stays open is listed below and in doc/release.rst.
+on the run's data passed at both levels (`SIGNOFF PASS ssc_part`, 30 passed, and
+`SIGNOFF PASS ssc_top`, 31 passed). The release is not signed off, because the project's
+flat timing misses by 12 ps in scan shift; that miss and the rest of what stays open are
+listed below and in doc/release.rst.
 
 ## Using the repository
 
