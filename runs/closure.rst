@@ -211,8 +211,13 @@ all 9,880 flops 0.462 / 0.208 ns. In shift at the slow corner it missed by 12 ps
 
 In shift the synchronizer is bypassed and ``rst_n`` drives every flop's reset pin
 directly, under its ``set_max_delay`` of 11.76 ns. T11 on S5 met it by +0.495 ns, so
-the path lost 0.507 ns between the two layouts; which part of the reset net grew was not
-read in this session. The top's own sign-off, which sees the partition through its view,
+the path lost 0.507 ns between the two layouts. The flat report (runs/views_reports.rst)
+shows where the time goes: the launch starts at 7.015 ns, the 4.7 ns input delay counted
+from the clock arrival at the reference register (2.315 ns), while
+``-ignore_clock_latency`` takes no latency at the capture side. That leaves the reset
+net 4.43 ns inside the block, and the top's ``fanout1736`` (``sg13g2_buf_1``, 0.705 ns)
+and a chain of five buffers behind ``u_part0``'s ``rst_n`` pin (2.0 ns, most of them
+``sg13g2_buf_1``) take it. Which of these grew from T11 was not compared. The top's own sign-off, which sees the partition through its view,
 passes shift at +0.535 ns. The miss is listed in signoff/pending and not repaired.
 
 The H-tree's taps spread by 24 ps where T11 had 10 ps. The script now finds the root and
