@@ -175,6 +175,11 @@ The last column names the bench runs and flow runs that cover each one.
      - medium
      - Open. The tap spread (10 ps) and insertion (2.648 ns) meet their limits on these wires. A fix would route the tree's nets by script before global routing.
      - flat timing's tap report, the wire table in the Clocking section
+   * - R24
+     - In scan shift ``rst_n`` drives every flop's reset pin through the bypassed synchronizer under a ``set_max_delay`` of 11.76 ns. Its input delay is counted from the reference register's clock arrival while ``-ignore_clock_latency`` drops the capture latency, so the reset net has about 4.4 ns inside the block. Flat timing of T13 missed by 12 ps into ``u_part0`` and ``u_part3``; the top's sign-off, through the partition's view, passed.
+     - low
+     - Open, listed in signoff/pending. Either the reset net is buffered for the far partitions' flops, or the exception counts latency the same way at both ends; neither was done in this release.
+     - flat timing in ``shift`` at the slow corner
 
 The specification departs from the plan in a few places: a second filter stage from
 the start (latency 10), the weight dealt with every data beat, one read per beat, no
