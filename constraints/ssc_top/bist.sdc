@@ -7,4 +7,5 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 1 [get_ports bist_mode]
 
+set reset_asynchronous 1
 source constraints/ssc_top/top.sdc

@@ -5,6 +5,7 @@
 # and shift.sdc.
 set period 11.76
 
+set reset_asynchronous 0
 source constraints/ssc_top/top.sdc
 
 # scan_en switches only in test, where the clock runs at 50 ns. Four functional cycles
@@ -27,5 +28,5 @@ set_timing_derate -early -cell_delay 0.75 [get_cells {u_part0 u_part1 u_part2 u_
 # Flat timing counts the neighbours' launch from the mean register arrival of the whole
 # block, which the partitions' 9,000 registers set and the top alone cannot see. In T9
 # it came 0.25 ns before the top's own, so the flow gives the inputs' hold 0.3 ns of
-# margin. rst_n's hold is false in top.sdc.
+# margin. rst_n keeps its own minimum of 0, since the reset bypass reaches every register.
 set_input_delay {*}$outside -min -0.3 [get_ports {in_valid in_data[*] scan_en test_mode bist_mode scan_in[*]}]

@@ -38,13 +38,21 @@ set_output_delay {*}$outside -max $output_delay [get_ports {scan_out[*] bist_don
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
 
 # reset
-set_input_delay {*}$outside -max $input_delay [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
-
-# rst_n is asserted asynchronously and released through the two-flop synchronizer, or in
-# test mode held by the tester, so its paths get a bound of one functional period instead
-# of a clocked check.
-set_max_delay -ignore_clock_latency 11.76 -from [get_ports rst_n]
-# A removal check means nothing for an input that the synchronizer retimes, and rst_n
-# never moves during shift.
-set_false_path -hold -from [get_ports rst_n]
+# With test_mode = 1 the tester drives rst_n at the test clock and the synchronizer is
+# bypassed, so rst_n is a clocked input like the others, and the flow, which times every
+# mode at the functional period, treats it the same way.
+if {!$reset_asynchronous} {
+  set_input_delay {*}$outside -max $input_delay [get_ports rst_n]
+  set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+} else {
+  # In func and bist rst_n is asserted asynchronously and released through the two-flop
+  # synchronizer, so it has no clocked check, only a bound of one period with the port
+  # budget taken from it. The input delay counts from the ideal edge, because the bound
+  # leaves clock latency out at the capture too.
+  set_input_delay -clock clk -max $input_delay [get_ports rst_n]
+  set_input_delay -clock clk -min 0.0 [get_ports rst_n]
+  set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+  # A release close to the clock edge can leave the synchronizer's first stage
+  # metastable, and the second stage resolves it, so the removal check means nothing.
+  set_false_path -hold -from [get_ports rst_n]
+}
