@@ -81,6 +81,8 @@ export PDN_TCL = $(PART_FLOW)/pdn.tcl
 # A target density a little above the 52% fill lets related cells gather without crowding.
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/global_place.tcl
+# The reset tree is built on the global placement, before repair_design sizes the rest.
+export PRE_RESIZE_TCL = $(PART_COMMON)/reset_tree.tcl
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAIN_PORTS = scan_in[0] scan_out[0] scan_in[1] scan_out[1]
 # The partition has no synchronizer of its own.

@@ -103,6 +103,8 @@ export GLOBAL_PLACEMENT_ARGS = -overflow 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+# The reset tree is built on the global placement, before repair_design sizes the rest.
+export PRE_RESIZE_TCL = $(TOP_COMMON)/reset_tree.tcl
 # clock tree: the scripted H-tree (clock_htree.tcl) places the root, centre and tap
 # buffers and leaves only the top's own register branch to the tree builder; after the
 # tree it pads that branch to the partitions' mean register arrival. The views fold the

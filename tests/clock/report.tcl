@@ -4,7 +4,8 @@
 # (slow or fast), CLOCK_LIBS (Liberty of that corner), CLOCK_SPEF (extracted parasitics of
 # that corner) and CLOCK_SDC (functional constraints). CLOCK_BANKS names the SRAM wrappers
 # whose advance is judged (the partition's four by default, none at the top), and
-# CLOCK_SKEW_LIMIT the level's share of the skew. Exits 1 on any miss or gap.
+# CLOCK_SKEW_LIMIT the level's share of the skew. The reset net's slew is held to
+# RESET_SLEW_TARGET (flow/common/reset_settings.tcl). Exits 1 on any miss or gap.
 
 set insertion_limit 5.1
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
@@ -151,9 +152,127 @@ row "standard-cell area (um2)" $cell_area "" 1
 row "hold buffer share (%)" $hold_pct "< $hold_area_limit_pct" [expr {$hold_pct < $hold_area_limit_pct}]
 row "loaded nets without parasitics" $unannotated "0" [expr {$unannotated == 0}]
 
+# reset net
+# The block level takes the net behind rst_n's input buffer. A level with hardened blocks
+# takes the net that reaches their rst_n pins through buffers, the synchronizer's mux.
+source flow/common/reset_settings.tcl
+# Hold repair inserts delay cells, which are followed like buffers.
+proc reset_is_buffer {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match {sg13g2_buf_[0-9]*} $name] || [string match sg13g2_dlygate* $name]}
+}
+# Antenna diodes on the reset wires are no loads.
+proc reset_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set reset_net NULL
+set reset_nets {}
+foreach inst [$block getInsts] {
+  set iterm [expr {[[$inst getMaster] isBlock] ? [$inst findITerm rst_n] : "NULL"}]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [reset_is_buffer [[$net getFirstOutput] getInst]]} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  if {$net ne "NULL"} {
+    lappend reset_nets [$net getName]
+  }
+}
+set reset_nets [lsort -unique $reset_nets]
+if {[llength $reset_nets] == 1} {
+  set reset_net [$block findNet [lindex $reset_nets 0]]
+} elseif {[llength $reset_nets] == 0 && [$block findBTerm rst_n] ne "NULL"} {
+  set port_loads [reset_loads [[$block findBTerm rst_n] getNet]]
+  if {[llength $port_loads] == 1 && [reset_is_buffer [[lindex $port_loads 0] getInst]]} {
+    set reset_net [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+  }
+}
+
+if {$reset_net eq "NULL" || [$reset_net getFirstOutput] eq "NULL"} {
+  miss "reset net not found"
+} else {
+  set reset_driver [$reset_net getFirstOutput]
+  set reset_tree_buffers 0
+  set reset_buffers 0
+  set reset_sinks {}
+  set reset_sink_kinds {}
+  set pending [list $reset_net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [reset_loads $net] {
+      set inst [$iterm getInst]
+      if {[reset_is_buffer $inst]} {
+        incr reset_buffers
+        if {[string match reset_tree_* [$inst getName]]} {
+          incr reset_tree_buffers
+        }
+        lappend pending [[$inst getFirstOutput] getNet]
+      } else {
+        lappend reset_sinks $iterm
+        dict incr reset_sink_kinds "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+
+  # Pins are looked up through their nets, because flop names hold pattern characters.
+  set sink_pins {}
+  foreach name [lsort -unique [lmap iterm $reset_sinks {[$iterm getNet] getName}]] {
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+      if {[lsearch -exact $reset_sinks [sta::sta_to_db_pin $pin]] >= 0} {
+        lappend sink_pins $pin
+      }
+    }
+  }
+  set driver_pin {}
+  foreach pin [get_pins -of_objects [get_nets [$reset_net getName]]] {
+    if {[sta::sta_to_db_pin $pin] eq $reset_driver} {
+      set driver_pin $pin
+    }
+  }
+  set driver_arrival [expr {$driver_pin eq "" ? "" : [get_property $driver_pin arrival_max_rise]}]
+  set worst_slew 0.0
+  set delays {}
+  foreach pin $sink_pins {
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && [string is double -strict $driver_arrival]
+        && abs($arrival) < 1e6 && abs($driver_arrival) < 1e6} {
+      lappend delays [expr {$arrival - $driver_arrival}]
+    }
+  }
+  if {[llength $sink_pins] == 0 || [llength $sink_pins] != [llength $reset_sinks]} {
+    miss "reset sinks: [llength $sink_pins] of [llength $reset_sinks] timed"
+  }
+  if {[llength $delays] != [llength $sink_pins]} {
+    miss "reset sinks without arrival: [expr {[llength $sink_pins] - [llength $delays]}]"
+    lappend delays 0.0
+  }
+  row "reset sinks" [llength $reset_sinks] "" 1
+  row "reset buffers, reset_tree_" $reset_tree_buffers "" 1
+  row "reset buffers, all" $reset_buffers "" 1
+  row "reset insertion, min (ns)" [tcl::mathfunc::min {*}$delays] "" 1
+  row "reset insertion, max (ns)" [tcl::mathfunc::max {*}$delays] "" 1
+  set slew_pass [expr {round($worst_slew * 1000) <= round($reset_slew_target * 1000)}]
+  row "reset sink slew, worst (ns)" $worst_slew "<= $reset_slew_target" $slew_pass
+  if {!$slew_pass} {
+    puts [format "MISS reset slew %.3f ns over %.3f ns at the %s corner" $worst_slew $reset_slew_target $corner]
+  }
+}
+
 puts ""
 puts "earliest flop: $earliest_pin"
 puts "latest flop:   $latest_pin"
+if {[info exists reset_sink_kinds]} {
+  puts "reset sinks:   [lsort -stride 2 -index 0 $reset_sink_kinds]"
+}
 if {$misses} {
   puts "CLOCK REPORT: $misses misses at the $corner corner"
   exit 1
