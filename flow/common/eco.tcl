@@ -6,6 +6,16 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_0_eco_slow.spef
 source $::env(FASTROUTE_TCL)
 
+# Nets that a level draws itself (DRAWN_NETS_TCL, the top's H-tree) stand as special
+# wiring while the routers run, and as ordinary wiring in the database written below.
+proc eco_drawn_nets {wiring} {
+  if {[env_var_exists_and_non_empty DRAWN_NETS_TCL]} {
+    set ::drawn_nets_wiring $wiring
+    source $::env(DRAWN_NETS_TCL)
+  }
+}
+eco_drawn_nets special
+
 # before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set block [ord::get_db_block]
@@ -66,6 +76,7 @@ if {[repair_antennas]} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+eco_drawn_nets regular
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

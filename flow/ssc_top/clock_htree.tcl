@@ -3,9 +3,11 @@
 # This file is sourced twice in the tree step. As PRE_CTS_TCL it places the trunk and
 # limits the stock clock_tree_synthesis to the register branch (CTS_ARGS), so the trunk
 # is not buffered again. Sourced at the start of POST_CTS_TCL, it pads the branch, locks
-# the trunk and writes the report. The trunk is estimated as TopMetal1 wire here and
-# must be routed on the top metals, so global routing needs
-# set_routing_layers -clock TopMetal1-TopMetal2.
+# the trunk and writes the report. The trunk is estimated as TopMetal1 wire here, and
+# htree_route.tcl draws it there before global routing. Each buffer stands with its input
+# under the column that reaches it, so that the columns drop to the pins in plain via
+# stacks.
+source [file join [file dirname [info script]] htree_geometry.tcl]
 set block [ord::get_db_block]
 set trunk_cell sg13g2_buf_16
 set branch_cell sg13g2_buf_8
@@ -20,7 +22,7 @@ set_wire_rc -clock -layer TopMetal1
 
 # Places a buffer on the row under (x, y) um, its lower-left corner at x, snapped to
 # the sites.
-proc htree_place {name cell x y status} {
+proc htree_place {name cell x y status {mirror 0} {input_x ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set x [ord::microns_to_dbu $x]
@@ -38,16 +40,33 @@ proc htree_place {name cell x y status} {
   }
   set site_width [[$best getSite] getWidth]
   lassign [$best getOrigin] row_x row_y
-  set x [expr {$row_x + $site_width * int(($x - $row_x) / $site_width)}]
+  set x [expr {$row_x + $site_width * round(double($x - $row_x) / $site_width)}]
   set x [expr {min($x, [[$best getBBox] xMax] - [$master getWidth])}]
   set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient [$best getOrient]
+  set orient [$best getOrient]
+  if {$mirror} {
+    set orient [dict get {R0 MY MX R180 MY R0 R180 MX} $orient]
+  }
+  $inst setOrient $orient
   $inst setLocation $x $row_y
+  if {$input_x ne ""} {
+    htree_align $inst $input_x
+  }
   $inst setPlacementStatus $status
   if {$status eq "FIRM"} {
     htree_clear $inst
   }
   return $inst
+}
+
+# Moves a placed buffer along its row so that its input pin is centred on x (DBU), to
+# the nearest site.
+proc htree_align {inst x} {
+  lassign [htree_input_point $inst] pin_x pin_y
+  lassign [$inst getLocation] inst_x inst_y
+  set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  set shift [expr {$site_width * round(double($x - $pin_x) / $site_width)}]
+  $inst setLocation [expr {$inst_x + $shift}] $inst_y
 }
 
 # The spine's corridors are blocked for placement, and the trunk buffers stand in them.
@@ -201,18 +220,21 @@ if {[$block findInst clk_htree_root] eq "NULL"} {
   set core_south [ord::dbu_to_microns [[$block getCoreArea] yMin]]
   set trunk_width [ord::dbu_to_microns [[[ord::get_db] findMaster $trunk_cell] getWidth]]
 
-  # root, centre and trunk
+  # root, centre and trunk: the root's input under the clock pin, and the centre's input
+  # under the root's output finger that the trunk rises from
   set root [htree_place clk_htree_root $trunk_cell [expr {$root_x - $trunk_width / 2}] \
-    [expr {$core_south + 0.1}] FIRM]
+    [expr {$core_south + 0.1}] FIRM 0 [ord::microns_to_dbu $root_x]]
   [$root findITerm A] connect $port_net
   set trunk_net [htree_net clk_htree_trunk]
+  set trunk_x [lindex [htree_output_finger $root [lindex [htree_input_point $root] 0] $::htree_column_gap] 0]
   set centre [htree_place clk_htree_centre $trunk_cell [expr {$centre_x - $trunk_width / 2}] \
-    $centre_y PLACED]
+    $centre_y PLACED 0 $trunk_x]
   htree_connect $root $trunk_net [list [$centre findITerm A]]
   set bar_net [htree_net clk_htree_bar]
   [$centre findITerm X] connect $bar_net
 
-  # taps, each in the spine beside its partition's clock pin
+  # taps, each in the spine beside its partition's clock pin, with the input at the end
+  # nearer the partition, clear of the spine's TopMetal1 straps
   set tap_nets {}
   foreach iterm $partition_terms {
     set partition [$iterm getInst]
@@ -226,7 +248,9 @@ if {[$block findInst clk_htree_root] eq "NULL"} {
       set x [expr {[ord::dbu_to_microns [$edge xMin]] - $tap_gap - $trunk_width}]
     }
     set name [$partition getName]
-    set tap [htree_place clk_htree_tap_$name $trunk_cell $x $pin_y FIRM]
+    set row_y [htree_tap_row $trunk_cell [ord::microns_to_dbu $pin_y]]
+    set tap [htree_place clk_htree_tap_$name $trunk_cell $x [expr {$row_y + 0.1}] FIRM \
+      [expr {$pin_x < $centre_x}]]
     [$tap findITerm A] connect $bar_net
     set tap_net [htree_net clk_htree_leg_$name]
     htree_connect $tap $tap_net [list $iterm]
@@ -349,6 +373,23 @@ while {$pads < 40} {
   }
 }
 global_connect
+
+# The centre and each load of the bar besides the taps (the first pad) stand with their
+# inputs under the columns that reach them, where htree_route.tcl will drop its stacks.
+set root [$block findInst clk_htree_root]
+set centre [$block findInst clk_htree_centre]
+set trunk_x [lindex [htree_output_finger $root [lindex [htree_input_point $root] 0] $::htree_column_gap] 0]
+htree_align $centre $trunk_x
+set bar_x [lindex [htree_output_finger $centre $trunk_x $::htree_column_gap] 0]
+foreach iterm [$bar_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && ![string match clk_htree_tap_* [$inst getName]]} {
+    htree_align $inst $bar_x
+    $inst setPlacementStatus FIRM
+  }
+}
+$centre setPlacementStatus FIRM
+detailed_placement
 
 # Trunk buffers and nets stay as built through repair and routing.
 foreach inst [$block getInsts] {

@@ -129,7 +129,8 @@ export SLEW_MARGIN = 30
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_post.tcl
-export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route_pre.tcl
+# The H-tree's wires, drawn by script, for the ECO's own routing (flow/common/eco.tcl)
+export DRAWN_NETS_TCL = $(TOP_FLOW)/htree_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

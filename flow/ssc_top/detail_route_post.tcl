@@ -1,5 +1,4 @@
-# ssc_top after detailed routing: the H-tree's nets stay as built through the ECO
+# ssc_top after detailed routing: the H-tree as ordinary fixed wiring again, for extraction
 
-foreach name $::htree_opened {
-  [[ord::get_db_block] findNet $name] setDoNotTouch true
-}
+set ::drawn_nets_wiring regular
+source [file join [file dirname [info script]] htree_route.tcl]

@@ -2,10 +2,9 @@
 
 source [file join [file dirname [info script]] .. common fastroute.tcl]
 
-# The H-tree's trunk and bar go on the top metals. The router applies this range to every
-# clock net that drives no register directly, so the upper levels of the top's own branch
-# go there too.
-set_routing_layers -clock TopMetal1-TopMetal2
+# The H-tree is drawn on the top metals at the end of this step. The top's own register
+# branch is left to the router below them, on the layers of its leaf nets.
+set_routing_layers -clock Metal2-Metal5
 set block [ord::get_db_block]
 
 # The partition's abstract has no antenna figures, so the router's repair does not see a
@@ -83,3 +82,7 @@ puts "Partition boundary diodes: $count"
 global_connect
 detailed_placement
 check_placement
+
+# the H-tree on TopMetal1 and TopMetal2, once nothing moves any more
+set ::drawn_nets_wiring special
+source [file join [file dirname [info script]] htree_route.tcl]

@@ -128,6 +128,14 @@ top_clock_corner = (cd $(TOP_REPO) && CLOCK_DB=$(TOP_ECO_RESULTS)/6_final.odb CL
   openroad -exit -no_splash -threads 4 tests/clock/report.tcl > build/ssc_top/clock/$(1).txt 2>&1; \
   status=$$?; grep -E '^(MISS|CLOCK REPORT)' build/ssc_top/clock/$(1).txt; exit $$status)
 
+# The H-tree's wires per net and layer on the final database, held to TopMetal1 and
+# TopMetal2 (tests/clock/htree_wires.tcl)
+top_htree_wires = (cd $(TOP_REPO) && CLOCK_DB=$(TOP_ECO_RESULTS)/6_final.odb \
+  openroad -exit -no_splash tests/clock/htree_wires.tcl > build/ssc_top/clock/htree_wires.txt 2>&1; \
+  status=$$?; grep -E '^(MISS|HTREE)' build/ssc_top/clock/htree_wires.txt; \
+  grep -q '^HTREE PASS' build/ssc_top/clock/htree_wires.txt && exit $$status)
+
 top-clock:
 	mkdir -p $(TOP_REPO)/build/ssc_top/clock
-	status=0; $(call top_clock_corner,slow) || status=1; $(call top_clock_corner,fast) || status=1; exit $$status
+	status=0; $(call top_clock_corner,slow) || status=1; $(call top_clock_corner,fast) || status=1; \
+	  $(top_htree_wires) || status=1; exit $$status
