@@ -36,7 +36,13 @@ proc htree_pin_boxes {iterm} {
   return $boxes
 }
 
-# Centre of the input pin's largest shape, in DBU.
+# A coordinate on the manufacturing grid (5 nm), the nearest at or below it.
+proc htree_on_grid {value} {
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  expr {$grid > 0 ? $grid * int(floor(double($value) / $grid)) : $value}
+}
+
+# Centre of the input pin's largest shape, in DBU, on the manufacturing grid.
 proc htree_input_point {inst} {
   set best {}
   set best_area -1
@@ -45,7 +51,7 @@ proc htree_input_point {inst} {
     set area [expr {($x2 - $x1) * ($y2 - $y1)}]
     if {$area > $best_area} {
       set best_area $area
-      set best [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+      set best [list [htree_on_grid [expr {($x1 + $x2) / 2}]] [htree_on_grid [expr {($y1 + $y2) / 2}]]]
     }
   }
   return $best
@@ -61,7 +67,7 @@ proc htree_output_finger {inst x gap} {
     if {$y2 - $y1 <= $x2 - $x1} {
       continue
     }
-    set centre [expr {($x1 + $x2) / 2}]
+    set centre [htree_on_grid [expr {($x1 + $x2) / 2}]]
     set distance [expr {abs($centre - $x)}]
     if {$distance >= $gap && ($best eq "" || $distance < [lindex $best 0])} {
       set best [list $distance $centre $y1 $y2]

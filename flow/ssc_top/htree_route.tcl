@@ -238,14 +238,14 @@ set trunk_net [[$root findITerm X] getNet]
 set bar_net [[$centre findITerm X] getNet]
 set port_term [lindex [$port_net getBTerms] 0]
 set port_box [lindex [[lindex [$port_term getBPins] 0] getBoxes] 0]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set port_x [htree_on_grid [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [htree_on_grid [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 lassign [htree_input_point $root] root_input_x root_input_y
 lassign [htree_output_finger $root $root_input_x $::htree_column_gap] trunk_x root_finger_y1 root_finger_y2
 lassign [htree_input_point $centre] centre_input_x centre_input_y
 lassign [htree_output_finger $centre $trunk_x $::htree_column_gap] bar_x centre_finger_y1 centre_finger_y2
-set root_finger_y [expr {($root_finger_y1 + $root_finger_y2) / 2}]
-set centre_finger_y [expr {($centre_finger_y1 + $centre_finger_y2) / 2}]
+set root_finger_y [htree_on_grid [expr {($root_finger_y1 + $root_finger_y2) / 2}]]
+set centre_finger_y [htree_on_grid [expr {($centre_finger_y1 + $centre_finger_y2) / 2}]]
 set tm2_half [expr {[$::htree_layer(tm2) getWidth] / 2}]
 set pad_half 950
 
@@ -323,10 +323,10 @@ foreach tap $taps {
     error "clock H-tree: [$tap getName] drives no partition"
   }
   set pin_box [$pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set pin_x [htree_on_grid [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [htree_on_grid [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
   lassign [htree_output_finger $tap $pin_x 0] finger_x finger_y1 finger_y2
-  set via_y [expr {max($finger_y1 + 145, min($finger_y2 - 145, $pin_y))}]
+  set via_y [htree_on_grid [expr {max($finger_y1 + 145, min($finger_y2 - 145, $pin_y))}]]
   set input_y [lindex [htree_input_point $tap] 1]
   if {abs($pin_y - $input_y) < 1000} {
     error "clock H-tree: [$tap getName]'s leg would cross its input stack"
