@@ -24,6 +24,66 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Drivers over their capacitance limit on the extracted loads go up one size, until the
+# timer's report lists none. repair_design below has no estimates of its own on a routed
+# block and works on wire load models (EST-0027), and it left two output buffers at 315
+# and 308 fF against 300 in the first clean run of release 1.1.
+proc eco_overloaded {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set insts {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)/[^/\s]+\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+      error "ECO: can't read the capacitance report line '$line'"
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: no instance $name"
+    }
+    lappend insts $inst
+  }
+  return $insts
+}
+
+proc eco_next_size {master} {
+  if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> family size]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp {^(.*_)([0-9]+)$} [$other getName] -> other_family other_size]
+          && $other_family eq $family && $other_size > $size
+          && ($best eq "" || $other_size < [lindex $best 0])} {
+        set best [list $other_size [$other getName]]
+      }
+    }
+  }
+  lindex $best 1
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set overloaded [eco_overloaded]
+  if {![llength $overloaded]} {
+    break
+  }
+  foreach inst $overloaded {
+    set bigger [eco_next_size [$inst getMaster]]
+    if {$bigger eq ""} {
+      error "ECO: [$inst getName] ([[$inst getMaster] getName]) is overloaded and has no larger size"
+    }
+    puts "ECO: [$inst getName] [[$inst getMaster] getName] -> $bigger"
+    replace_cell [$inst getName] $bigger
+  }
+}
+
 # Repair on extracted loads. The diodes of the routing's antenna repair sit on these nets,
 # so only the extracted figures show the misses that sign-off reads.
 remove_fillers
