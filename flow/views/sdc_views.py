@@ -73,14 +73,21 @@ EXCEPTIONS = {
     ],
     "ssc_top": [
         (r"set_max_delay .*-ignore_clock_latency .*-from \[get_ports \{rst_n\}\]",
-         "rst_n is asserted asynchronously and released through the two-flop synchronizer, or "
-         "held by the tester in test mode, so its paths get one functional period as a bound "
-         "instead of a clocked check."),
+         "With test_mode = 0, rst_n is asserted asynchronously and released through the "
+         "two-flop synchronizer, so its path to the synchronizer gets a bound of one period "
+         "with the port budget taken from it, and clock latency left out at both ends."),
         (r"set_false_path -hold .*-from \[get_ports \{rst_n\}\]",
-         "A removal check means nothing for an input that the synchronizer retimes, and rst_n "
-         "never moves during shift."),
+         "A release close to the clock edge can leave the synchronizer's first stage "
+         "metastable, and the second stage resolves it, so the removal check means nothing."),
     ],
 }
+
+# Asynchronous inputs: where a mode bounds one with set_max_delay -ignore_clock_latency,
+# its delay counts from the clock edge at the port, apart from the other ports.
+ASYNCHRONOUS = {"ssc_part": set(), "ssc_top": {"rst_n"}}
+ASYNCHRONOUS_BUDGET = ("Asserted at any time and released through the synchronizer: the "
+                       "delay counts from the clock edge at the {clock} port, and the bound "
+                       "below gives the path {bound} ns.")
 
 SECTIONS = {
     "create_clock": "clock", "set_clock_uncertainty": "clock", "set_propagated_clock": "clock",
@@ -171,7 +178,14 @@ def arrange(design, mode, source, raw, means):
     if design_line != f"current_design {design}" or period is None or not delays:
         raise Unparsed("no current_design, clock or port delays")
 
-    references = {(entry["clock"], entry["reference"]) for entry in delays.values()}
+    bounded = {port for port in ASYNCHRONOUS[design]
+               if any(statement.startswith("set_max_delay") and "-ignore_clock_latency" in statement
+                      and f"-from [get_ports {{{port}}}]" in statement for statement in raw)}
+    for (kind, port), entry in delays.items():
+        if port in bounded and entry["reference"] is not None:
+            raise Unparsed(f"{port} is bounded as an asynchronous input but counts from a reference pin")
+    references = {(entry["clock"], entry["reference"]) for (kind, port), entry in delays.items()
+                  if port not in bounded}
     if len(references) != 1:
         raise Unparsed(f"the port delays count from {len(references)} references")
     clock, reference = references.pop()
@@ -205,13 +219,15 @@ def arrange(design, mode, source, raw, means):
     for (kind, port), entry in delays.items():
         if "min" not in entry or "max" not in entry:
             raise Unparsed(f"{port} lacks a min or max delay")
-        key = (port_group(design, port), kind, entry["max"], entry["min"])
+        key = (port_group(design, port), kind, entry["max"], entry["min"], port in bounded)
         grouped.setdefault(key, []).extend(entry["lines"])
-    for (index, kind, high, low), group in sorted(grouped.items()):
+    for (index, kind, high, low, asynchronous), group in sorted(grouped.items()):
         _, label, party = PORTS[design][index]
         direction = "input" if kind == "set_input_delay" else "output"
         text = BUDGET[direction].format(party=party, max=number(high), min=number(low),
                                         hold=number(-float(low)), period=period)
+        if asynchronous:
+            text = ASYNCHRONOUS_BUDGET.format(clock=clock, bound=number(float(period) - float(high)))
         lines += ["", f"# {label}"] + [f"# {line}" for line in wrap(text)] + group
 
     if exceptions:
