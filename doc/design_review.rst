@@ -6,8 +6,10 @@ Before design work started, the plan was checked by working concrete cases throu
 it: area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Every row below is
 a fault that was shown with a failing case. R1 to R12 were found in that check, and
-R13 and R14 were found later by reading the plan. All are fixed in the specification.
-The last column names the bench runs and flow runs that cover each one.
+R13 and R14 were found later by reading the plan, and all fourteen are fixed in the
+specification. R21 to R27 came from the layouts and their runs, and the fix column says
+which of them stay open. The last column names the
+bench runs and flow runs that cover each one.
 
 .. list-table::
    :header-rows: 1
@@ -173,13 +175,28 @@ The last column names the bench runs and flow runs that cover each one.
    * - R23
      - The plan routes the H-tree on TopMetal1 and TopMetal2, but global routing shares those layers with the pin wires in the spine. In T11 it put the upper half of the trunk (697 um) on Metal4 and the crossings to the taps on Metal5, although the clock nets were given TopMetal1 and TopMetal2.
      - medium
-     - Open. The tap spread (10 ps) and insertion (2.648 ns) meet their limits on these wires. A fix would route the tree's nets by script before global routing.
-     - flat timing's tap report, the wire table in the Clocking section
+     - Fixed: ``flow/ssc_top/htree_route.tcl`` draws the tree's nets on TopMetal1 columns and TopMetal2 bars with via stacks to the buffer pins, and the tree step places each buffer under its column. The register branch routes on Metal2 to Metal5.
+     - ``make top-clock`` (``tests/clock/htree_wires.tcl``), flat timing's tap report, T14 and the clean run of release 1.1
    * - R24
      - In scan shift ``rst_n`` drives every flop's reset pin through the bypassed synchronizer under a ``set_max_delay`` of 11.76 ns. Its input delay is counted from the reference register's clock arrival while ``-ignore_clock_latency`` drops the capture latency, so the reset net has about 4.4 ns inside the block. Flat timing of T13 missed by 12 ps into ``u_part0`` and ``u_part3``; the top's sign-off, through the partition's view, passed.
      - low
-     - Open, listed in signoff/pending. Either the reset net is buffered for the far partitions' flops, or the exception counts latency the same way at both ends; neither was done in this release.
-     - flat timing in ``shift`` at the slow corner
+     - Fixed: in ``shift`` ``rst_n`` is a clocked input at the 50 ns test clock, and in ``func`` and ``bist`` both ends of its bound leave latency out (specification, Reset timing by mode). The reset net of both levels is a built tree held to 0.4 ns.
+     - flat timing in every mode, ``make part-clock`` and ``make top-clock`` (reset rows), the clean run of release 1.1
+   * - R25
+     - A net drawn by script as ordinary wiring does not survive the flow. The global router's antenna repair deletes its wire with everyone else's, and the detailed router takes it up again and stops on a pin that its stack covers (DRT-1231), as trial T14 showed.
+     - medium
+     - Fixed: the H-tree is special wiring while a router runs and ordinary fixed wiring after detailed routing and at the end of the ECO. Its Metal1 and Metal2 parts wait behind Metal2 obstructions, since special wiring on the cells' layers fails the placement checks (DPL-0010).
+     - T14, ``make top-clock`` (``tests/clock/htree_wires.tcl``) and sign-off's routing, DRC and LVS checks in the clean run of release 1.1
+   * - R26
+     - A stack centred on a pin can fall off the 5 nm manufacturing grid, since a pin's centre can lie on an odd nanometre. T14's sign-off found the first pad's stack at x = 1,865.787 um (Off_Grid on Metal2 to Metal5).
+     - low
+     - Fixed: every point that the H-tree script takes from a pin or a port is snapped to the grid.
+     - sign-off's routing and DRC checks in the clean run of release 1.1
+   * - R27
+     - ``remove_buffers`` with a list of names that matches nothing removes every buffer of the design, the clock tree too (1,740 in the reset tree's first trial).
+     - low
+     - Fixed: the reset tree script checks that every name on its list is an instance before it removes them, and stops if the sinks are not all back on one net.
+     - the reset tree trials in runs/release_1_1.rst
 
 The specification departs from the plan in a few places: a second filter stage from
 the start (latency 10), the weight dealt with every data beat, one read per beat, no

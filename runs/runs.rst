@@ -251,3 +251,33 @@ modes and corners.
      - 0
      - 95,893
      - 58951e2
+   * - T14
+     - ssc_top
+     - trial from T13's placement with the drawn H-tree: GDS, ECO, sign-off (fail: Off_Grid at one stack), flat timing (pass)
+     - +1.029
+     - 0
+     - +0.104
+     - 0
+     - 54 (Off_Grid, one stack)
+     - 95,004
+     - 2c67155 (runs/release_1_1.rst)
+   * - S8
+     - ssc_part
+     - clean make signoff of release 1.1, first: GDS, ECO, whole sign-off (pass)
+     - +1.216
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 317,550
+     - aae42c9
+   * - T15
+     - ssc_top
+     - clean make signoff of release 1.1, first: GDS, ECO, whole sign-off (fail: capacitance at two output buffers), flat timing (pass), views (fail: SDC view)
+     - +0.974
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 95,737
+     - aae42c9 (runs/release_1_1.rst)
