@@ -40,14 +40,11 @@ proc eco_overloaded {} {
     if {![regexp {^(\S+)/[^/\s]+\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
       error "ECO: can't read the capacitance report line '$line'"
     }
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
-    }
-    if {$inst eq "NULL"} {
+    set key [string map {\\ ""} $name]
+    if {![dict exists $::eco_instances $key]} {
       error "ECO: no instance $name"
     }
-    lappend insts $inst
+    lappend insts [dict get $::eco_instances $key]
   }
   return $insts
 }
@@ -69,19 +66,27 @@ proc eco_next_size {master} {
   lindex $best 1
 }
 
+# The report names instances with the netlist's escapes, the database without them.
+set ::eco_instances [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set ::eco_instances [string map {\\ ""} [$inst getName]] $inst
+}
 for {set round 0} {$round < 4} {incr round} {
-  set overloaded [eco_overloaded]
+  set overloaded [lmap inst [eco_overloaded] {
+    expr {[eco_next_size [$inst getMaster]] ne "" ? $inst : [continue]}
+  }]
   if {![llength $overloaded]} {
     break
   }
   foreach inst $overloaded {
     set bigger [eco_next_size [$inst getMaster]]
-    if {$bigger eq ""} {
-      error "ECO: [$inst getName] ([[$inst getMaster] getName]) is overloaded and has no larger size"
-    }
     puts "ECO: [$inst getName] [[$inst getMaster] getName] -> $bigger"
     replace_cell [$inst getName] $bigger
   }
+}
+# A driver that has no larger size is left to repair_design, and to sign-off's check.
+foreach inst [eco_overloaded] {
+  puts "ECO: [$inst getName] ([[$inst getMaster] getName]) is still over its capacitance limit"
 }
 
 # Repair on extracted loads. The diodes of the routing's antenna repair sit on these nets,
