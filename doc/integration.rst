@@ -105,32 +105,34 @@ and the chip must reach it on TopMetal1. The block's constraints put no source l
 on ``clk``. They time the block from its pin and count the port delays from the mean
 clock arrival at the block's registers. The chip's tree should therefore clock the
 neighbours' registers when the block's registers see ``clk``, which in flat timing of
-T13 is 2.31 ns after the pin at the slow corner and 1.04 ns at the fast corner (the late
-arrival, averaged over all 9,880 flip-flops).
+T16 is 2.26 ns after the pin at the slow corner and 0.99 ns at the fast corner (the
+late arrival, averaged over all 9,880 flip-flops).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Figure, T13 flat
+   * - Figure, T16 flat
      - Slow
      - Fast
    * - Arrival at the four partition taps
-     - 0.713 to 0.737 ns
-     - 0.325 to 0.344 ns
+     - 0.657 ns
+     - 0.274 ns
    * - Mean register arrival
-     - 2.31 ns
-     - 1.04 ns
+     - 2.26 ns
+     - 0.99 ns
    * - Insertion, ``clk`` pin to the latest flip-flop
-     - 2.594 ns
-     - 1.163 ns
+     - 2.463 ns
+     - 1.066 ns
    * - Spread over all flip-flops
-     - 0.462 ns
-     - 0.208 ns
+     - 0.493 ns
+     - 0.174 ns
 
 The specification allows at most 5.1 ns of insertion and 0.8 ns of spread. The tree
-inside is a scripted H-tree in the spine with one tap per partition (specification,
-Clocking).
+inside is a scripted H-tree in the spine with one tap per partition, drawn on TopMetal1
+and TopMetal2 (specification, Clocking). Its trunk runs up the centre line on TopMetal1
+from the ``clk`` pin, so the chip's own wiring should leave TopMetal1 free above the
+pin.
 
 Reset, BIST and scan
 ====================
@@ -142,6 +144,12 @@ Counting the first rising edge with ``rst_n`` sampled high as edge 1, ``in_ready
 registered high at edge 2,052 and the first beat is accepted at edge 2,053, 24.1 us
 after the release. With ``test_mode = 1`` the synchronizer is bypassed and ``in_ready``
 rises one edge earlier.
+
+In ``func`` and ``bist`` the block's constraints take ``rst_n`` as asynchronous, with a
+bound of 7.06 ns from the pin to the synchronizer and no removal check. In ``shift`` it
+is a clocked input with the 4.7 ns input budget from the mean register arrival, like the
+other test pins, since the tester drives it at the test clock. The chip should time it
+the same way (specification, Reset timing by mode).
 
 The pins ``scan_en``, ``test_mode`` and ``bist_mode`` set three modes.
 
@@ -498,9 +506,9 @@ merge register keeps 0.107 ns (T11 on S5; 0.143 ns in T13), so it needs about 0.
 uncertainty of the partition's budget guarantees. The merge has the least hold slack of
 any crossing.
 
-In shift ``rst_n`` reaches the partitions' registers straight from the pin, bounded by
-one functional period (11.76 ns) in the top's constraints. Flat timing gives that path
-+0.495 ns at the slow corner, the least slack of any crossing in shift.
+In shift ``rst_n`` reaches the partitions' registers straight from the pin through the
+top's reset tree, as a clocked input at the 50 ns test clock. Flat timing of T16 puts no
+reset path among the worst in shift, whose setup slack is 38.930 ns at the slow corner.
 
 Not checked
 ===========
@@ -508,12 +516,10 @@ Not checked
 * The block is not signed off. The top's own logic fills 30% of the spine's placeable
   block against the 58% target, because every layout at 58% overflowed global routing at the
   block's south edge, where the pin wires arrive.
-* The skew inside a partition is 0.472 ns at the slow corner against its 0.3 ns share of
-  the budget. The flat skew over both levels, which the 0.8 ns limit judges, is 0.489 ns.
 * The top's antenna check does not cover wires that end on a partition's gates, because
   the partition's abstract has no antenna figures. A diode stands beside every such pin
-  instead. The kit's stricter antenna deck marks two gates inside ``u_part0`` of the
-  assembled GDS at ratios of 201.1 and 200.0 against 200, and they are not repaired.
+  instead, and the kit's stricter antenna deck marks no gate in the assembled GDS of
+  T16.
 * DRC inside the partitions is judged at the partition's own sign-off, since they are
   black boxes at the top. The abutment with the two neighbours has not been checked,
   because no layout of them is in the repository.

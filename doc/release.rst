@@ -1,6 +1,84 @@
-===========================
-Mousebird-SSC release 1.0
-===========================
+==============================
+Mousebird-SSC releases
+==============================
+
+Release 1.1
+===========
+
+Release 1.1 is commit f2307b7 of this repository. The clean ``make signoff`` run on an
+empty build folder at that commit (S9 for the partition, T16 for the top, recorded in
+runs/release_1_1.rst) gave the layouts, the figures in the README and the hand-off views
+that ``make views`` writes to build/views/. No tag was set.
+
+Changes from 1.0
+----------------
+
+* The H-tree is drawn on TopMetal1 and TopMetal2 by ``flow/ssc_top/htree_route.tcl``,
+  with plain via stacks to its buffers' pins, and ``make top-clock`` holds its wires to
+  those layers on the final database. In 1.0 the global router had put the upper trunk
+  on Metal4 and the crossings on Metal5 (review R23). The tree's buffers now stand under
+  the columns that reach them, and the top's register branch routes on Metal2 to Metal5.
+* ``rst_n`` is constrained as it moves in each mode (specification, Reset timing by
+  mode): a clocked input at the 50 ns test clock in ``shift``, and in ``func`` and
+  ``bist`` an asynchronous input whose one-period bound leaves clock latency out at both
+  ends. In 1.0 one bound for every mode counted latency at the launch only, and flat
+  timing missed by 12 ps in ``shift`` (review R24).
+* The reset net of both levels is a built buffer tree (``flow/common/reset_tree.tcl``),
+  held to a 0.4 ns transition by the builder and by the clock reports.
+* The ECO sizes up every driver that the timer's capacitance report lists on the
+  extracted loads, since its ``repair_design`` works on wire load models there.
+* The SDC views take ``rst_n``'s delay from the clock edge in ``func`` and ``bist``.
+
+Verdicts
+--------
+
+``signoff run --release`` ran on the clean run's data at both levels, after it. The
+counts are those that each run printed. In ``make signoff SIGNOFF_ARGS=--record`` the
+``record`` item writes runs/signoff.csv and is not counted, while the release run, like
+a plain ``make signoff`` with that file present, compares against it and counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``signoff run`` in ``make signoff``
+     - ``signoff run --release``
+   * - ``ssc_part``
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``ssc_top``
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
+
+Every project check in the same run passed, so ``make signoff`` ended without a failure.
+One target of the specification stays unmet and listed in signoff/pending: the top's
+own logic fills 30% of its placeable block against 58%. The design is therefore not
+signed off against every target.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Where
+   * - The top's own logic against 58% utilization
+     - 30% of its placeable block, 11.1% of the area that the outline leaves to the top
+     - signoff/pending ``top_utilization``, runs/closure.rst (T12)
+   * - One gain set in each partition where the review asked for two
+     - accepted at the RTL freeze
+     - doc/design_review.rst R15
+
+Not checked in this release: wires from the top onto a partition's gates in the top's
+``antenna`` check (the abstract has no antenna figures; a diode stands at each such pin,
+and the stricter deck on the assembled GDS marks nothing), crosstalk and dynamic IR drop
+(no check for them), and the chip-level use of the views (doc/integration.rst lists
+what each view leaves out).
+
+Release 1.0
+===========
 
 Release 1.0 is commit 58951e2 of this repository. The clean ``make signoff`` run on an
 empty build folder at that commit (S7 for the partition, T13 for the top, recorded in
@@ -8,7 +86,7 @@ runs/closure.rst) gave the layouts, the figures in the README and the hand-off v
 ``make views`` writes to build/views/. No tag was set.
 
 Contents
-========
+--------
 
 * RTL of both levels (frozen at commit 53e0d77) and the self-checking bench with its
   reference model and vectors
@@ -23,7 +101,7 @@ Contents
   run records
 
 Verdicts
-========
+--------
 
 ``signoff run --release`` ran on the clean run's data at both levels, after it.
 
@@ -40,12 +118,15 @@ Verdicts
      - ``SIGNOFF PASS``, 30 passed
      - ``SIGNOFF PASS``, 31 passed
 
+These counts come from the run with ``--record``. A plain ``make signoff`` of 1.0, with
+runs/signoff.csv present, also runs the ``record`` item and printed 30 and 31 passed.
+
 The project's own checks in the same run passed but for flat timing, which misses by
 12 ps in ``shift`` at the slow corner (below). ``make signoff`` therefore ended with a
 failure, and the design is not signed off.
 
 Open items
-==========
+----------
 
 .. list-table::
    :header-rows: 1

@@ -574,6 +574,57 @@ register rather than by ``rst_n`` itself, so that no path runs from the reset pi
 bank pins. A new reset during the
 clear starts the count again.
 
+Reset timing by mode
+--------------------
+
+How ``rst_n`` moves against ``clk`` depends on ``test_mode``, and the constraints of
+each mode say exactly that. In every mode the input delay is the port budget of the
+mode in the locked limits, 4.7 ns at most and 0 at least.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Mode
+     - How ``rst_n`` moves
+     - Constraint
+     - Bound
+   * - ``func``, ``bist`` (``test_mode = 0``)
+     - asserted at any time, asynchronously, and released at any time and retimed by the
+       two-flop synchronizer, whose output resets every other register
+     - input delay from the ideal clock edge, ``set_max_delay -ignore_clock_latency``
+       of one period, no removal check (``set_false_path -hold``)
+     - pin to the synchronizer's reset pins within 11.76 - 4.7 = 7.06 ns, latency left
+       out at both ends
+   * - ``shift`` (``test_mode = 1``)
+     - driven by the tester at the 50 ns test clock, like any other input, with the
+       synchronizer bypassed
+     - a clocked input, its delay counted from the mean register arrival like every
+       other port, recovery and removal checked at every reset pin
+     - 50 - 4.7 - 0.35 = 44.95 ns for the pin, the reset tree and the clock skew;
+       removal with the 50 ps hold uncertainty
+
+In ``func`` and ``bist`` the synchronizer's output is an ordinary register output, and
+the partitions' ``rst_n`` is timed against the partition's input budget of 6.0 ns like
+the other inputs from the top's registers. The release through the synchronizer is
+what the ``reset`` crossing of sign-off checks. A release close to a clock edge can
+leave the first stage metastable for one cycle, which the second stage resolves, and
+that is why the removal check is false there. The flow times every mode at the
+functional period, with ``rst_n`` as a clocked input, so the reset tree is built and
+repaired against 11.76 - 4.7 - 0.35 = 6.71 ns, which is stricter than shift.
+
+The reset net of each level is built as a tree before repair
+(``flow/common/reset_tree.tcl``). It takes the sinks of the net (the partition's rst_n
+input buffer drives 179 flops with a reset, and the top's synchronizer mux drives 109
+flops and the four partitions' ``rst_n`` pins), groups them by eight, the library's
+fanout limit, by median bisection, and puts a ``sg13g2_buf_4`` at each group, a
+``sg13g2_buf_8`` at each group of groups and a ``sg13g2_buf_16`` at the root beside the
+driver. Each partition pin gets a leg of its own from the top's root, with a
+``sg13g2_buf_8`` at the pin and a repeater every 500 um. The tree is held to a
+transition of 0.4 ns at every reset pin, by the builder on placement estimates and by
+``make part-clock`` and ``make top-clock`` on the extracted layout at both corners. The
+other flops have their reset pin tied high (every flop of the kit has one).
+
 Memory BIST
 ===========
 
@@ -835,11 +886,9 @@ runs along the centre line to the two tap rows and across the spine to one tap b
 beside each partition's ``clk`` pin, at the middle of its inner edge. Its buffers stand
 in the spine at the root, at the centre and at each tap. Each tap feeds the partition's
 own gated tree. The top's registers are clocked from a branch at the centre, padded to
-the partitions' mean register arrival. The plan put the trunk on TopMetal1 and the
-crossings on TopMetal2. Global routing keeps the lower half of the trunk and the line
-along the centre on TopMetal1, but it puts the upper half of the trunk on Metal4 and the
-crossings on Metal5, although the clock nets are given TopMetal1 and TopMetal2. The
-next subsection gives the wires of run T11. This is an open item.
+the partitions' mean register arrival. The trunk and the line along the centre line are
+drawn on TopMetal1 and the crossings to the taps on TopMetal2, by the tree's own script
+rather than by the routers (next subsection).
 
 .. list-table::
    :header-rows: 1
@@ -872,16 +921,19 @@ the top's centring, which only flat timing sees. That gives the partition a shar
 and the fast corner (``make part-clock``, ``make top-clock``), and flat timing judges the
 0.8 ns limit itself.
 
-For example, run S5 gives the partition 0.472 ns at the slow corner, T11 gives 10 ps of
-tap spread and 0.095 ns over the top's flops, and flat timing of T11 measures 0.489 ns
-over all 9,880 flops. The 7 ps above ``T + P`` is the extraction difference.
+For example, run S9 gives the partition 0.456 ns at the slow corner, T16 gives no tap
+spread (all four taps hang on one TopMetal1 and TopMetal2 net) and 0.063 ns over the
+top's flops, and flat timing of T16 measures 0.493 ns over all 9,880 flops. The 37 ps
+above ``T + P`` is the extraction difference and the top's centring.
 
 H-tree geometry and rerun
 -------------------------
 
-``flow/ssc_top/clock_htree.tcl`` places the tree's buffers and makes its nets, and the
-routers draw the wires. In T11 the buffers stand on the spine's rows (site ``CoreSite``,
-0.48 by 3.78 um) as follows.
+``flow/ssc_top/clock_htree.tcl`` places the tree's buffers and makes its nets, and
+``flow/ssc_top/htree_route.tcl`` draws their wires. Every buffer of the tree stands
+with its input pin under the wire that reaches it, so that each pin is joined by a
+plain stack of vias. The buffers stand on the spine's rows (site ``CoreSite``, 0.48 by
+3.78 um) as follows in T16.
 
 .. list-table::
    :header-rows: 1
@@ -893,79 +945,112 @@ routers draw the wires. In T11 the buffers stand on the spine's rows (site ``Cor
      - Placed at
    * - ``clk_htree_root``
      - ``sg13g2_buf_16``
-     - 1,869.60, 3.78
-     - the die's centre line, on the first row
+     - 1,864.80, 3.78
+     - the first row, its input under the ``clk`` pin
    * - ``clk_htree_centre``
      - ``sg13g2_buf_16``
-     - 1,867.68, 1,462.86
-     - the die centre, moved 1.92 um west by the legalizer
+     - 1,860.00, 1,462.86
+     - the die's middle height, its input under the trunk
    * - ``clk_htree_tap_u_part0``, ``clk_htree_tap_u_part1``
      - ``sg13g2_buf_16``
-     - 1,789.92, 778.68 and 1,789.92, 2,211.30
-     - about 2 um east of the west partitions' inner edge, on the row of each ``clk`` pin
+     - 1,789.92, 774.90 and 1,789.92, 2,207.52
+     - 2 um east of the west partitions' inner edge, mirrored, so that the input is at
+       the partition's end, clear of the spine's TopMetal1 straps
    * - ``clk_htree_tap_u_part3``, ``clk_htree_tap_u_part2``
      - ``sg13g2_buf_16``
-     - 1,949.28, 778.68 and 1,949.28, 2,211.30
-     - about 2 um west of the east partitions' inner edge, on the row of each ``clk`` pin
+     - 1,949.76, 774.90 and 1,949.76, 2,207.52
+     - 2 um west of the east partitions' inner edge, the input at the partition's end
    * - ``clk_htree_branch``
      - ``sg13g2_buf_8``
-     - 1,875.84, 1,413.72
-     - beside the centre buffer, moved 49 um south by the placer
-   * - five ``clk_htree_pad_*``
+     - 1,875.84, 1,409.94
+     - beside the centre buffer
+   * - seven ``clk_htree_pad_*``
      - ``sg13g2_buf_2``
-     - 1,865.28 to 1,875.84, 1,406.16 to 1,417.50
-     - in series ahead of the branch
+     - 1,863.84 to 1,877.76, 1,379.70 to 1,402.38
+     - in series ahead of the branch, the first with its input under the bar's column
 
-Every net of the tree keeps the layers' default width (1.64 um on TopMetal1, 0.20 um on
-Metal2 to Metal5) and spacing, with no non-default rule. These are the wires of T11.
+The taps do not stand on the row of their partition's pin but on the nearest row where
+the tap's input lies at least 1 um from the pin's height, so that the leg passes the
+input's stack, and where the TopMetal2 line to the input keeps its 2 um spacing to the
+supply stripes. Each net keeps the layers' default width (1.64 um on TopMetal1, 2.0 um
+on TopMetal2, 0.20 um below) and spacing. A stack goes from the Metal1 pin through
+``Via1`` to ``Via4`` (with a 0.8 um patch on Metal2 to Metal4 for the minimum area) and
+``TopVia1`` to TopMetal1, and on to TopMetal2 at the taps. These are the wires of
+T16 as ``make top-clock`` reads them from the final database
+(``build/ssc_top/clock/htree_wires.txt``), in um. The lengths count the wire paths. The
+pads of the vias and the patches of each stack come on top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 20 56
+   :widths: 22 22 14 14 14 14
 
    * - Net
      - Joins
-     - Wire
+     - TopMetal1
+     - TopMetal2
+     - Metal2 to Metal5
+     - Drawn at
    * - ``clk``
      - the pin to the root
-     - TopMetal1 for 3.5 um, then 4.5 um of Metal5 and vias down to the root
+     - 3.96
+     - 0
+     - 0.03
+     - x = 1,875.62
    * - ``clk_htree_trunk``
      - the root to the centre
-     - TopMetal1 for 765 um on the track at x = 1,871.06 up to y = 770.28, then 697 um
-       of Metal4 at x = 1,871.52 and 1,879.68 up to the centre buffer, and 22 um of
-       Metal3 and Metal5 jogs
+     - 1,458.88
+     - 0
+     - 0.05
+     - x = 1,870.80
    * - ``clk_htree_bar``
-     - the centre to the four taps
-     - 1,416 um of TopMetal1 along the centre line, north at x = 1,871.06 to
-       y = 2,212.98 and south at x = 1,877.90 and 1,875.62 to y = 799.26. Then 335 um
-       of Metal5 in two crossings of the spine at the tap rows (y = 2,212.98, and
-       y = 780.78 to 781.20), each from x = 1,800.5 to 1,959.8, and 79 um of Metal2 to
-       Metal4 at the buffer pins
+     - the centre to the four taps and the first pad
+     - 1,433.03
+     - 339.08
+     - 0.21
+     - x = 1,866.00 on TopMetal1, y = 776.585 and 2,209.615 on TopMetal2
    * - ``clk_htree_leg_u_partk``
      - a tap to its partition's ``clk`` pin
-     - Metal3, 2.9 to 12.9 um
+     - 0
+     - 0
+     - 7.57 to 10.41
+     - Metal2 from the tap's finger, Metal3 at the pin's height
 
-The H is therefore turned on its side. One TopMetal1 stroke runs along the centre line
-from one tap row to the other, and the two Metal5 crossings at its ends reach the taps on
-either side of the spine. No wire of the tree is on TopMetal2. Global routing had
-TopMetal1 and TopMetal2 for the clock nets, and yet its guides already put the upper
-trunk on Metal4, beside the bar's TopMetal1 line, and the crossings on Metal5. The four
-taps hang on one net and arrive within 10 ps of each other in flat timing of T11. Below
-the branch the stock tree step built the top's own tree, and only those nets carry its
-rule ``CTS_NDR_0`` of double spacing.
+The H is turned on its side. One TopMetal1 column runs along the centre line from one
+tap row to the other, and the TopMetal2 lines at its ends reach the taps on either side
+of the spine. On Metal1 to Metal5 the trunk nets have only their stacks, with steps of
+up to half a site on Metal5 where a load's pin stands off its column. The check fails on
+any segment there longer than 1 um. Only the legs run on Metal2 and Metal3, since the
+partitions' ``clk`` pins are on Metal3. The four taps hang on one net of 1,772 um and
+arrive together in flat timing of T16, at both corners, to the report's 1 ps. Below the
+branch the stock tree step builds the top's own tree, which the router takes on Metal2
+to Metal5.
+
+While a router runs, the tree's nets are special wiring, which the global and the
+detailed router leave alone and route around. Everywhere else they are ordinary wiring
+of type FIXED, which extraction reads. Kept as ordinary wiring throughout, the nets did
+not survive the flow: the global router's antenna repair deleted their wires, and the
+detailed router took them up again and stopped on pins that their stacks cover
+(runs/release_1_1.rst). The script therefore runs three times after the tree step: at
+the end of ``global_route_pre.tcl`` as special wiring, in ``detail_route_post.tcl`` as
+ordinary wiring, and in the ECO around its routing (``DRAWN_NETS_TCL``). The wiring's
+Metal1 and Metal2 parts are added only with the ordinary wiring, because special wiring
+on the cells' own layers fails the placement checks. Metal2 obstructions hold their
+place in the meantime.
 
 The script runs twice in the flow's clock tree step (``make top-cts``). As
 ``PRE_CTS_TCL`` it places the root, centre, taps and branch, joins them with the nets
 above and leaves only the branch to the stock step (``CTS_ARGS``). Sourced again at the
 start of ``POST_CTS_TCL``, it finds ``clk_htree_root`` in place, pads the branch to the
-partitions' mean register arrival, fixes the tree's cells and nets, and writes
-``clock_htree.txt`` to the reports folder. It reads the rest from the database and the
-environment:
+partitions' mean register arrival, puts the centre and the first pad under their
+columns, fixes the tree's cells and nets, and writes ``clock_htree.txt`` to the reports
+folder. Its estimates use TopMetal1's resistance and capacitance, the layer that the
+tree is drawn on. It reads the rest from the database and the environment:
 
-* the die and core area, the rows and the placement blockages
+* the die and core area, the rows, the placement blockages and the TopMetal1 and
+  TopMetal2 supply stripes
 * the clock's source port, from the first clock of the SDC, and that port's loads, of
   which exactly four must be block instances and the rest the top's registers
-* each partition's outline and ``clk`` pin
+* each partition's outline and ``clk`` pin, and the buffers' pin shapes
 * ``SLOW_LIB_FILES`` and ``FAST_LIB_FILES``, for the ``max_clock_tree_path`` of the
   partition's ``clk`` pin in its Liberty views
 * ``TOP_PART_CLOCK_LATENCY``, the partitions' mean register arrival behind their taps at
@@ -974,36 +1059,29 @@ environment:
 * ``REPORTS_DIR``
 
 Its own constants are the three buffer cells, the 2 um gap between a tap and its
-partition, the wire resistance and capacitance per um of TopMetal1 and TopMetal2 (the
-platform gives none), the branch tree's settings and a limit of 40 pads. It also assumes
-the following.
+partition, the 4.5 um between two TopMetal1 columns, the wire resistance and capacitance
+per um of TopMetal1 and TopMetal2 (the platform gives none), the branch tree's settings
+and a limit of 40 pads. It also assumes the following.
 
-* ``clk`` is on the south edge. The root goes in the first row under the pin.
-* The centre buffer goes on the partitions' ``clk`` pins' mean x, at the die's middle
-  height, and one net feeds all four taps, so the taps are balanced only as far as the
-  pins are symmetric about that point. The mirrored floorplan makes them symmetric about
-  the centre line, but the tap rows' midpoint (y = 1,496.04 um in T11) lies 30.87 um
-  north of the die's middle, because the south channel (72.24 um) is wider than the north
-  margin (10.08 um). In flat timing of T11 the south taps arrive 10 ps after the north
-  ones. At the midpoint the trunk grew past the tree step's wire repair, which then
-  stopped on the fixed centre buffer (RSZ-3006), so the centre stays at the middle
-  height.
-* The clock's loads at the port are the block instances and the top's registers. Every
-  block instance must be a load of the clock, or the script stops.
-* Each ``clk`` pin is on its partition's inner edge with a spine row beside it, since the
-  tap goes on that row. Otherwise the script stops with ``no row under``.
-* Global routing is given ``set_routing_layers -clock TopMetal1-TopMetal2``, and the
-  antenna repairs open the tree's nets and close them again. The hooks
-  ``global_route_pre.tcl``, ``global_route_post.tcl``, ``detail_route_pre.tcl`` and
-  ``detail_route_post.tcl`` do this.
+* ``clk`` is on the south edge, on TopMetal1. The root goes in the first row under the
+  pin.
+* The centre buffer goes at the die's middle height on the trunk's column, and one net
+  feeds all four taps, so the taps are balanced only as far as the pins are symmetric
+  about that point. The tap rows' midpoint lies 30.87 um north of the die's middle,
+  because the south channel (72.24 um) is wider than the north margin (10.08 um), which
+  costs the south taps a few picoseconds on TopMetal1.
+* Every block instance must be a load of the clock, or the script stops.
+* Each ``clk`` pin is on its partition's inner edge with a spine row near it, and the
+  spine's TopMetal1 straps leave the centre line and the taps' inputs free. Otherwise the
+  script stops with ``no row``, ``misses`` or ``within ... of a supply wire``.
 
 For another outline we change the floorplan figures in ``flow/ssc_top/config.mk``
 (``TOP_SPINE_WIDTH``, ``TOP_SOUTH_CHANNEL``, ``TOP_ROW_CHANNEL``, ``TOP_EDGE_MARGIN``),
 keep the mirrored placement and ``clk`` on the centre line, and the script runs as it
 is. ``TOP_PART_CLOCK_LATENCY`` must be measured again from flat timing of the new
 layout, as T11's 1.58 ns was from T10, because the views give no mean register arrival.
-The script's report gives the tap spread and the padding on placement parasitics, and
-flat timing gives the final figures.
+The script's report gives the tap spread and the padding on placement parasitics,
+``make top-clock`` the wires, and flat timing the final figures.
 
 SRAM clock advance
 ------------------

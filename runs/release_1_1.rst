@@ -174,4 +174,155 @@ reference pin under its bound, the view fails as it should::
    SDC VIEW ssc_top_func FAIL
 
 A second clean run was started at e579832 and stopped in the partition's routing once
-the views fault was found, so that one run would cover both fixes.
+the views fault was found, so that one run would cover both fixes. The third, at
+c3fdc2b, stopped in the partition's ECO after 1,625 s::
+
+   Error: eco.tcl, 85 ECO: no instance u_inflight.merge_cells[0]$_DFF_P_
+
+The capacitance report names instances with the netlist's escapes, and the database
+holds this one with escaped brackets. The ECO now compares names without escapes, and a
+driver with no larger size is reported and left to repair_design. On that run's
+partition it makes the two flops over 300 fF, ``u_inflight.merge_cells[0]`` (0.34 pF)
+and ``u_filter.g_gain_set[1].gains_q[41]`` (0.31 pF), ``sg13g2_sdfrbpq_2``. S8's ECO had
+left both to repair_design, and S8's sign-off passed them.
+
+Clean run S9 and T16
+--------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran on a fresh clone of f2307b7 with
+an empty build folder. The flows used 8 threads, ``signoff`` 6 cores, the clock scripts
+and each flat session 4 threads. The figures of both levels are recorded in
+runs/signoff.csv by that run. Wall time of each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time (s)
+     - Result
+   * - ``part-signoff`` (partition flow, ECO and sign-off)
+     - 2,812
+     - ``SIGNOFF PASS ssc_part``, 29 passed
+   * - ``part-clock``
+     - 10
+     - pass: skew 0.456 / 0.172 ns against 0.55 ns, SRAM advance 0.329 to 0.462 ns, hold
+       buffers 2.9%, reset slew 0.140 / 0.058 ns against 0.4 ns
+   * - ``top-signoff`` (partition views, top flow, ECO and sign-off)
+     - 1,562
+     - ``SIGNOFF PASS ssc_top``, 30 passed
+   * - ``top-clock``
+     - 7
+     - pass: skew 0.064 / 0.035 ns against 0.4 ns, hold buffers 3.0%, reset slew 0.168 /
+       0.073 ns, ``HTREE PASS`` (7 nets)
+   * - ``top-picture``
+     - 11
+     - runs/ssc_top_routed.png
+   * - ``flat-timing``
+     - 110
+     - ``FLAT PASS`` in every mode at both corners
+   * - ``power-check``
+     - 14
+     - pass: 0.16% VDD and 0.16% VSS summed, grid current at most 21% of its limit
+   * - ``tm2-check``
+     - 1
+     - pass
+   * - ``antenna-strict``
+     - 434
+     - pass: no gate marked
+   * - ``scan-check``
+     - 82
+     - pass, all ten chains
+   * - ``xcheck``
+     - 15
+     - pass, RTL and final netlists
+   * - ``views``
+     - 192
+     - pass: 25 views written and checked
+
+The whole run took 5,250 s and ended with status 0.
+
+Before and after, against the clean run of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S7 and T13 (1.0)
+     - S9 and T16 (1.1)
+   * - Partition setup, sign-off (ns)
+     - +1.022
+     - +1.220
+   * - Partition hold, sign-off (ns)
+     - +0.067
+     - +0.093
+   * - Top setup, sign-off, ``func`` / ``shift`` (ns)
+     - +1.052 / +0.535
+     - +0.926 / +39.166
+   * - Top hold, sign-off (ns)
+     - +0.144
+     - +0.138
+   * - Flat setup, ``func`` and ``bist``, slow (ns)
+     - +0.768
+     - +0.690
+   * - Flat setup, ``shift``, slow (ns)
+     - -0.012 (``rst_n``)
+     - +38.930
+   * - Flat hold, slow / fast (ns)
+     - +0.197 / +0.041
+     - +0.055 / +0.045
+   * - Tap spread, slow / fast (ps)
+     - 24 / 18
+     - 0 / 0
+   * - Insertion, flat, slow / fast (ns)
+     - 2.594 / 1.163
+     - 2.463 / 1.066
+   * - Skew over all flops, flat, slow / fast (ns)
+     - 0.462 / 0.208
+     - 0.493 / 0.174
+   * - Skew in a partition, slow / fast (ns)
+     - 0.437 / 0.158
+     - 0.456 / 0.172
+   * - Skew over the top's flops, slow / fast (ns)
+     - 0.060 / 0.030
+     - 0.064 / 0.035
+   * - Partition reset net: buffers, worst slew slow (ns)
+     - 30 from placement and repair (234 um2), 0.416
+     - 33 of the tree (592 um2), 0.140
+   * - Top reset net: buffers, worst slew slow (ns)
+     - 22 from placement and repair, 1.083
+     - 30 of the tree (602 um2), 0.168
+   * - H-tree ``clk`` (um)
+     - TopMetal1 3.5, Metal5 4.5
+     - TopMetal1 4.0
+   * - H-tree ``clk_htree_trunk`` (um)
+     - TopMetal1 1,452.8, Metal4 4.2, Metal5 11.4
+     - TopMetal1 1,458.9
+   * - H-tree ``clk_htree_bar`` (um)
+     - TopMetal1 67.6, Metal4 1,376.0, Metal5 450.6
+     - TopMetal1 1,433.0, TopMetal2 339.1, Metal5 0.2
+   * - H-tree legs (um)
+     - Metal3 2.9 to 12.9
+     - Metal2 1.2 to 4.0, Metal3 6.4
+   * - Cell area, partition / top (um2)
+     - 318,081 / 95,893
+     - 317,538 / 95,862
+   * - Hold buffers, partition / top
+     - 3.1% / 2.4%
+     - 2.9% / 3.0%
+   * - Grid current, worst segment
+     - 13% of its limit
+     - 21% of its limit
+
+The partition is S8 again but for the ECO, which made two flops ``sg13g2_sdfrbpq_2``
+(setup +1.220 ns against S8's +1.216 ns). The top's ECO made the two output buffers of
+T15 ``sg13g2_buf_2``, and its sign-off passed the capacitance check. The flat setup
+margin fell by 78 ps from T13, on the top's own path from ``u_input_stage`` into
+``u_bearing_map``, and the flat hold margin at the slow corner by 0.142 ns, into the
+merge register, which is still the crossing with the least hold slack (+0.045 ns at the
+fast corner). The reset crossing into the partitions has +7.900 ns of flat setup slack
+in ``func`` at the slow corner (T13: +6.619 ns) and +0.607 ns of hold at the fast corner.
+The reset trees added 63 buffers to the two levels' 52 and 1,194 um2 of cells for
+394 um2, and took the worst reset transition from 1.083 to 0.168 ns.
+
+``signoff run --release`` on the run's data gave ``SIGNOFF PASS ssc_part`` (30 passed)
+and ``SIGNOFF PASS ssc_top`` (31 passed).

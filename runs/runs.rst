@@ -281,3 +281,23 @@ modes and corners.
      - 0
      - 95,737
      - aae42c9 (runs/release_1_1.rst)
+   * - S9
+     - ssc_part
+     - clean make signoff of release 1.1: GDS, ECO, whole sign-off (pass)
+     - +1.220
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 317,538
+     - f2307b7
+   * - T16
+     - ssc_top
+     - clean make signoff of release 1.1: GDS, ECO, whole sign-off (pass), flat timing and every project check (pass)
+     - +0.926
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 95,862
+     - f2307b7

@@ -2,31 +2,31 @@ name,figure,value
 ssc_part,bench_cycles,4073
 ssc_part,bench_latency_cycles,10
 ssc_part,bench_sweep_cycles,33
-ssc_part,cell_area_um2,318081
+ssc_part,cell_area_um2,317538
 ssc_part,core_area_um2,2.48654e+06
 ssc_part,die_area_um2,2.51348e+06
 ssc_part,excepted_endpoints,96
 ssc_part,exceptions,7
-ssc_part,hold_slack_ns,0.067268
+ssc_part,hold_slack_ns,0.092527
 ssc_part,period_ns,11.76
-ssc_part,power_mw,39.0865
-ssc_part,setup_slack_ns,1.02196
+ssc_part,power_mw,39.0686
+ssc_part,setup_slack_ns,1.22012
 ssc_part,synth_cells,12600
 ssc_part,timed_endpoints,15568
-ssc_part,wire_length_um,1.26021e+06
+ssc_part,wire_length_um,1.26708e+06
 ssc_top,bench_cycles,4073
 ssc_top,bench_latency_cycles,10
 ssc_top,bench_sweep_cycles,33
-ssc_top,cell_area_um2,95892.9
+ssc_top,cell_area_um2,95862
 ssc_top,core_area_um2,1.09622e+07
 ssc_top,die_area_um2,1.09937e+07
-ssc_top,excepted_endpoints,250
+ssc_top,excepted_endpoints,12
 ssc_top,exceptions,11
-ssc_top,hold_slack_ns,0.144394
+ssc_top,hold_slack_ns,0.137924
 ssc_top,max_delays_ns,11.76
 ssc_top,period_ns,11.76
-ssc_top,power_mw,163.63
-ssc_top,setup_slack_ns,0.534695
+ssc_top,power_mw,163.551
+ssc_top,setup_slack_ns,0.926181
 ssc_top,synth_cells,2754
-ssc_top,timed_endpoints,7469
-ssc_top,wire_length_um,936221
+ssc_top,timed_endpoints,7465
+ssc_top,wire_length_um,929571

@@ -101,14 +101,13 @@ proc layer_lengths {net} {
         set last $point
         dict set junctions [$decoder getJunctionId] $point
       } \
-      $::odb::dbWireDecoder_TECH_VIA {
-        set via [$decoder getTechVia]
-        set bottom [[$via getBottomLayer] getName]
-        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
-        dict set junctions [$decoder getJunctionId] $last
-      } \
+      $::odb::dbWireDecoder_TECH_VIA - \
       $::odb::dbWireDecoder_VIA {
-        set via [$decoder getVia]
+        if {$op == $::odb::dbWireDecoder_TECH_VIA} {
+          set via [$decoder getTechVia]
+        } else {
+          set via [$decoder getVia]
+        }
         set bottom [[$via getBottomLayer] getName]
         set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
         dict set junctions [$decoder getJunctionId] $last

@@ -16,32 +16,36 @@ order, both recorded in doc/spec.rst. The die is 3,751.68 by 2,930.34 um
 (10,993,698 um2), and each partition 1,777.92 by 1,413.72 um.
 
 Every figure below comes from one clean `make signoff` run on an empty build folder at
-commit 58951e2: run S7 for the partition and T13 for the top (runs/closure.rst). Both
-levels pass the `signoff` command (`SIGNOFF PASS ssc_part`, 29 passed, and
-`SIGNOFF PASS ssc_top`, 30 passed), and so do the project's own checks on the final
-data, but for one: flat timing misses by 12 ps in scan shift, on the reset input
-`rst_n`. The design is **not signed off**. Two items stand in `signoff/pending`: that
-miss, and the top's utilization (30% of its placeable block against 58%).
+commit f2307b7: run S9 for the partition and T16 for the top (runs/release_1_1.rst). Both
+levels pass the `signoff` command, which printed `SIGNOFF PASS ssc_part` with 29 passed
+and `SIGNOFF PASS ssc_top` with 30 passed. That run had `--record`, so the `record` item
+only wrote runs/signoff.csv. A plain `make signoff` with that file present counts it too,
+one more at each level. All of the project's own checks passed on the final data, flat
+timing across both levels in every mode included. One item stands in `signoff/pending`:
+the top's utilization (30% of its placeable block against 58%), so the block is **not
+signed off** against every target of the specification.
 
 ## Targets and results
 
-| Target | Limit | Measured (S7, T13) |
+| Target | Limit | Measured (S9, T16) |
 | --- | --- | --- |
-| Setup, slow corner, 5% OCV, extracted | WNS >= 0 | partition +1.022 ns, top +1.052 ns in `func` (+0.535 ns in `shift`) |
-| Hold, slow and fast, extracted | >= 0 | partition +0.067 ns, top +0.144 ns |
-| Flat setup and hold across both levels | >= 0 | setup +0.768 ns, hold +0.197 ns slow and +0.041 ns fast; `shift` setup -0.012 ns at `rst_n` (open) |
+| Setup, slow corner, 5% OCV, extracted | WNS >= 0 | partition +1.220 ns, top +0.926 ns in `func` (+39.166 ns in `shift`) |
+| Hold, slow and fast, extracted | >= 0 | partition +0.093 ns, top +0.138 ns |
+| Flat setup and hold across both levels | >= 0 in every mode | setup +0.690 ns (`shift` +38.930 ns), hold +0.055 ns slow and +0.045 ns fast |
 | Throughput | 33 cycles a full sweep | 33 |
 | Latency, pins to pins | at most 12 cycles | 10 for every beat |
 | Partition utilization | 52% of placeable area | 51.9% (outline frozen) |
 | Top utilization (own logic) | 58% | 30% of its placeable block, 11.1% of the area the outline leaves to the top (open) |
-| Insertion delay | at most 5.1 ns | 2.594 ns slow, 1.163 ns fast, flat |
-| Tap arrival spread | at most 150 ps, both corners | 24 ps slow, 18 ps fast |
-| Skew over all flip-flops | at most 0.8 ns, flat | 0.462 ns slow, 0.208 ns fast |
-| Skew inside a partition | its 0.55 ns share (doc/spec.rst, Clocking) | 0.437 ns slow, 0.158 ns fast |
-| SRAM clock advance | 0.25 to 0.55 ns slow | 0.295 to 0.387 ns |
-| Hold buffers | under 10% of cell area | partition 3.1%, top 2.4% |
-| Static IR drop | 3% summed per rail | 0.13% VDD, 0.12% VSS (partition 0.08%, top 0.06% at most) |
-| Grid current | within the LEF's DC limits | worst segment at 13% of its limit |
+| Clock tree | H-tree on TopMetal1 and TopMetal2 | 2,895.9 um of TopMetal1 and 339.1 um of TopMetal2; below them only via stacks and the 7.6 to 10.4 um legs into the partitions' Metal3 pins |
+| Insertion delay | at most 5.1 ns | 2.463 ns slow, 1.066 ns fast, flat |
+| Tap arrival spread | at most 150 ps, both corners | 0 ps slow, 0 ps fast |
+| Skew over all flip-flops | at most 0.8 ns, flat | 0.493 ns slow, 0.174 ns fast |
+| Skew inside a partition | its 0.55 ns share (doc/spec.rst, Clocking) | 0.456 ns slow, 0.172 ns fast |
+| SRAM clock advance | 0.25 to 0.55 ns slow | 0.329 to 0.462 ns |
+| Reset net | 0.4 ns transition at every reset pin | partition 0.140 ns, top 0.168 ns (slow) |
+| Hold buffers | under 10% of cell area | partition 2.9%, top 3.0% |
+| Static IR drop | 3% summed per rail | 0.16% VDD, 0.16% VSS |
+| Grid current | within the LEF's DC limits | worst segment at 21% of its limit |
 | TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide | no line wider than 5 um |
 | DRC, LVS, antennas | clean | clean at both levels; the stricter antenna deck marks no gate |
 | Scan chains | ten chains shift in order | all ten on the final netlists |
@@ -55,16 +59,19 @@ mode is named. The top's own sign-off times the partitions through their Liberty
 so the flat figures come from the project's own script. The SRAM views are the kit's own
 at each corner. runs/signoff.csv holds the run's figures of both levels.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 58951e2, whose clean run S7 and T13 gave every figure above. It
-contains the RTL and bench, the constraints by mode, the flows of both levels with their
-ECO stage, the scripted H-tree, sign-off's configurations and the project's own checks,
-and `make views`, which writes the hand-off views from the run. `signoff run --release`
-on the run's data passed at both levels (`SIGNOFF PASS ssc_part`, 30 passed, and
-`SIGNOFF PASS ssc_top`, 31 passed). The release is not signed off, because the project's
-flat timing misses by 12 ps in scan shift; that miss and the rest of what stays open are
-listed below and in doc/release.rst.
+Release 1.1 is commit f2307b7, whose clean run S9 and T16 gave every figure above. It
+changes three things from release 1.0 (commit 58951e2, which stays buildable as it was).
+The H-tree is drawn on TopMetal1 and TopMetal2 by its own script, where the routers had
+put half of it on Metal4 and Metal5. `rst_n` is constrained as it moves in each mode, as
+a clocked input at the test clock in scan shift and as an asynchronous input under a
+one-period bound otherwise, which removes the 12 ps flat miss of release 1.0. The reset
+net of both levels is a built buffer tree held to a 0.4 ns transition. The ECO now sizes
+up drivers that are over their capacitance limit on the extracted loads.
+`signoff run --release` on the run's data passed at both levels (`SIGNOFF PASS
+ssc_part`, 30 passed, and `SIGNOFF PASS ssc_top`, 31 passed). doc/release.rst gives
+both releases.
 
 ## Using the repository
 
@@ -97,8 +104,8 @@ IR drop summed per rail and grid current (`power-check`), the TopMetal2 spacing 
 (`tm2-check`), the kit's antenna deck in its stricter form on the assembled GDS
 (`antenna-strict`), a shift through every scan chain (`scan-check`) and the four-state
 reset check (`xcheck`), and last writes the hand-off views (`make views`, below). It
-prints each step's wall time. From an empty build it took 96 minutes here with the
-flows on 8 threads (runs/closure.rst), and it runs outside CI. Every step runs, and the
+prints each step's wall time. From an empty build it took 88 minutes here with the
+flows on 8 threads (runs/release_1_1.rst), and it runs outside CI. Every step runs, and the
 target fails if any of them fails. `SIGNOFF_ARGS=--record` records the run's figures in
 runs/signoff.csv for sign-off's record check.
 
@@ -124,17 +131,11 @@ timing and tap-arrival reports. doc/integration.rst names each file.
 
 ## Open items
 
-- Flat timing misses by 12 ps in scan shift at the slow corner: `rst_n` reaches 16 reset
-  pins in `u_part0` and `u_part3` at -0.012 ns against its 11.76 ns max delay (T11 on S5
-  met it by +0.495 ns). The top's own sign-off passes shift at +0.535 ns.
 - The top's own logic fills 30% of its placeable block against 58%. Every layout at 58%
   overflowed global routing at the block's south edge, where the pin wires arrive, the
   port strip of T12 too (runs/closure.rst).
-- The H-tree's upper trunk runs on Metal4 and its crossings to the taps on Metal5, not on
-  TopMetal1 and TopMetal2 as planned (review R23). Its tap spread and insertion meet
-  their limits.
 - The top's `antenna` check does not cover wires that end on a partition's gates, since
   the partition's abstract has no antenna figures. A diode stands beside every such pin,
-  and the stricter deck on the assembled GDS marks nothing in T13.
+  and the stricter deck on the assembled GDS marks nothing in T16.
 - Review finding R15 (one gain set instead of two in each partition) was accepted and not
   done before the RTL froze; doc/design_review.rst gives the cost.
