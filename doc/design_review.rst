@@ -7,7 +7,7 @@ it: area and pin counts against the floorplan, timing budgets across boundaries 
 corners, the clock and power plans, and the design's own hazards. Every row below is
 a fault that was shown with a failing case. R1 to R12 were found in that check, and
 R13 and R14 were found later by reading the plan, and all fourteen are fixed in the
-specification. R21 to R27 came from the layouts and their runs, and the fix column says
+specification. R21 to R30 came from the layouts and their runs, and the fix column says
 which of them stay open. The last column names the
 bench runs and flow runs that cover each one.
 
@@ -197,6 +197,21 @@ bench runs and flow runs that cover each one.
      - low
      - Fixed: the reset tree script checks that every name on its list is an instance before it removes them, and stops if the sinks are not all back on one net.
      - the reset tree trials in runs/release_1_1.rst
+   * - R28
+     - The ECO's ``repair_design`` has no estimates of its own on a routed block and works on wire load models (EST-0027), so it does not repair what the extracted loads show. In the first clean run of release 1.1 it left two output buffers at 315.4 and 308.5 fF against 300, and the top's sign-off failed its capacitance check.
+     - medium
+     - Fixed: the ECO sizes up every driver that the timer's capacitance report lists on the SPEF, one step at a time, before ``repair_design``. A parasitics source of the detailed routing instead stopped ``repair_design`` on the global routes (RSZ-0074).
+     - sign-off's electrical check in the clean run of release 1.1 (T16)
+   * - R29
+     - The ECO's report names instances with the netlist's escapes, and the database holds some with escaped brackets, so a name lookup failed and the partition's ECO stopped (``no instance u_inflight.merge_cells[0]$_DFF_P_``).
+     - low
+     - Fixed: names are compared without escapes.
+     - the partition's ECO in the clean run of release 1.1 (S9)
+   * - R30
+     - The SDC views required every port delay to count from one reference, which the asynchronous ``rst_n`` of ``func`` and ``bist`` no longer does.
+     - low
+     - Fixed: an input that the mode bounds with ``set_max_delay -ignore_clock_latency`` is taken apart, and the view fails if such an input counts from a reference pin.
+     - ``make views`` in the clean run of release 1.1, and the bad-input run in runs/release_1_1.rst
 
 The specification departs from the plan in a few places: a second filter stage from
 the start (latency 10), the weight dealt with every data beat, one read per beat, no
