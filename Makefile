@@ -10,6 +10,9 @@ include flow/ssc_part/rules.mk
 include flow/ssc_top/rules.mk
 include tests/rules.mk
 include flow/views/rules.mk
+include eco/gain/sources.mk
+include eco/gain/layout.mk
+include eco/gain/checks.mk
 
 STDCELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_RUNS = workload samebin gaps config steps scale reset testmode classes bist bistfault

@@ -213,13 +213,42 @@ the floor of -46.75, so ``h' = 53``. Division rounded toward zero would give 54.
 Gains
 -----
 
-A configuration packet loads the top's pending gain set. Each sweep header takes the
-pending set as the set of its sweep and deals it to the partitions, so a sweep is
-filtered with the gains of the last configuration packet accepted before its header
-and never with two sets. Until the first configuration packet after a reset, the
-reset values above apply. Each partition keeps two gain sets. A header writes the set
-of its own sweep, and every beat carries its sweep's set select, so beats of the
-previous sweep still in the pipeline keep their gains.
+A configuration packet loads the top's pending gain set at the edge after its
+acceptance. Each sweep header takes the pending set as the set of its sweep and deals it
+to the partitions, so a sweep is filtered with the gains of the last configuration
+packet accepted before its header and never with two sets. Until the first
+configuration packet after a reset, the reset values above apply.
+
+Each partition keeps one gain set of 64 bits, laid out as in the configuration packet,
+and every header writes it. A header accepted at edge h is dealt at h+2, reaches the
+partition's deal input register at h+3 and is written into the set at h+4. Filter stage
+1 samples the gain pair of a beat's class at a+6. After a reset the set holds the same
+reset values as the pending set, and it keeps its gains through the history clear and
+BIST, when ``in_ready`` is low and no header reaches the partitions.
+
+Release 1.1 kept two sets in each partition. A header wrote the set that its own sweep
+would use, and every beat carried a set select to stage 1, so that beats of the previous
+sweep still in the pipeline kept their gains. The second set is not needed, because
+the pending set can change only between sweeps. A configuration-type beat inside a
+sweep is data, so the gains change only between a sweep's last data beat, accepted at
+L, and the next header at h.
+
+* With no configuration packet between them, the header writes the gains that the set
+  already holds, and the time of the write does not matter.
+* Otherwise the packet takes a cycle of its own, so h >= L+2 and the write at h+4 comes
+  at L+6 or later. Stage 1 samples the last beat at L+6, and a register that samples at
+  the edge of a write sees the old value, so the last beat still reads the old gains.
+  The first beat of the new sweep is accepted at h+1 or later and samples at h+7 or
+  later, after the write.
+
+One set therefore gives every beat the same gains as the two sets of release 1.1.
+
+Example. The last data beat of a sweep is accepted at edge 100, a configuration packet
+at 101 and the next header at 102. Stage 1 samples the last beat at 106, the edge at
+which the set is written, so the beat is filtered with the old gains. The first beat of
+the new sweep, accepted at 103, samples at 109 and reads the new ones. A write one edge
+earlier would give the last beat the new gains, so this case (h = L+2) must be in the
+testbench, and the configuration run contains it.
 
 History layout
 --------------

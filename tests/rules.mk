@@ -4,7 +4,9 @@ CHECKS_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD ?= $(CHECKS_REPO)/build/checks
 SIGNOFF_OUT ?= $(CHECKS_REPO)/build/signoff
 
-# four-state reset check, on the RTL and then on the final netlists of both levels
+# four-state reset check, on the RTL and then on the final netlists of both levels.
+# XCHECK_RTL lists RTL sources to take in place of rtl/*.sv.
+XCHECK_RTL ?=
 XCHECK_NETLISTS ?= $(SIGNOFF_OUT)/ssc_top/layout/final.v \
   $(SIGNOFF_OUT)/ssc_part/layout/final.v
 
@@ -34,7 +36,7 @@ TM2_GDS ?= $(CHECKS_REPO)/build/ssc_top/results/ihp-sg13g2/ssc_top/eco/6_final.g
 
 xcheck:
 	status=0; \
-	$(CHECKS_REPO)/tests/xcheck/run.sh $(CHECKS_BUILD)/xcheck/rtl || status=1; \
+	$(CHECKS_REPO)/tests/xcheck/run.sh $(CHECKS_BUILD)/xcheck/rtl $(XCHECK_RTL) || status=1; \
 	$(CHECKS_REPO)/tests/xcheck/run.sh $(CHECKS_BUILD)/xcheck/netlist $(XCHECK_NETLISTS) || status=1; \
 	exit $$status
 

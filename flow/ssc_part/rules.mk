@@ -109,13 +109,14 @@ PART_CLOCK_DB ?= $(PART_ECO_RESULTS)/6_final.odb
 PART_CLOCK_SPEF_DIR ?= $(PART_SIGNOFF_OUT)/parasitics
 PART_CLOCK_SPEF_slow = $(PART_CLOCK_SPEF_DIR)/slow_1p08V_125C.spef
 PART_CLOCK_SPEF_fast = $(PART_CLOCK_SPEF_DIR)/fast_1p32V_m40C.spef
+PART_CLOCK_OUT ?= $(PART_REPO)/build/ssc_part/clock
 
 part_clock_corner = (cd $(PART_REPO) && CLOCK_DB=$(PART_CLOCK_DB) CLOCK_CORNER=$(1) \
   CLOCK_LIBS="$(PART_CLOCK_LIBS_$(1))" CLOCK_SPEF=$(PART_CLOCK_SPEF_$(1)) \
   CLOCK_SDC=constraints/ssc_part/func.sdc CLOCK_SKEW_LIMIT=$(PART_CLOCK_SKEW_SHARE) \
-  $(PART_OPENROAD) -exit -no_splash -threads 4 tests/clock/report.tcl > build/ssc_part/clock/$(1).txt 2>&1; \
-  status=$$?; grep -E '^(MISS|CLOCK REPORT)' build/ssc_part/clock/$(1).txt; exit $$status)
+  $(PART_OPENROAD) -exit -no_splash -threads 4 tests/clock/report.tcl > $(PART_CLOCK_OUT)/$(1).txt 2>&1; \
+  status=$$?; grep -E '^(MISS|CLOCK REPORT)' $(PART_CLOCK_OUT)/$(1).txt; exit $$status)
 
 part-clock:
-	mkdir -p $(PART_REPO)/build/ssc_part/clock
+	mkdir -p $(PART_CLOCK_OUT)
 	status=0; $(call part_clock_corner,slow) || status=1; $(call part_clock_corner,fast) || status=1; exit $$status

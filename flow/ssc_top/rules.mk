@@ -119,23 +119,26 @@ top-signoff: top-eco
 TOP_CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 TOP_CLOCK_LIBS_slow = $(TOP_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(PART_VIEWS)/ssc_part_slow.lib
 TOP_CLOCK_LIBS_fast = $(TOP_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(PART_VIEWS)/ssc_part_fast.lib
-TOP_CLOCK_SPEF_slow = $(TOP_REPO)/build/signoff/ssc_top/parasitics/slow_1p08V_125C.spef
-TOP_CLOCK_SPEF_fast = $(TOP_REPO)/build/signoff/ssc_top/parasitics/fast_1p32V_m40C.spef
+TOP_CLOCK_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
+TOP_CLOCK_SPEF_DIR ?= $(TOP_REPO)/build/signoff/ssc_top/parasitics
+TOP_CLOCK_SPEF_slow = $(TOP_CLOCK_SPEF_DIR)/slow_1p08V_125C.spef
+TOP_CLOCK_SPEF_fast = $(TOP_CLOCK_SPEF_DIR)/fast_1p32V_m40C.spef
+TOP_CLOCK_OUT ?= $(TOP_REPO)/build/ssc_top/clock
 
-top_clock_corner = (cd $(TOP_REPO) && CLOCK_DB=$(TOP_ECO_RESULTS)/6_final.odb CLOCK_CORNER=$(1) \
+top_clock_corner = (cd $(TOP_REPO) && CLOCK_DB=$(TOP_CLOCK_DB) CLOCK_CORNER=$(1) \
   CLOCK_LIBS="$(TOP_CLOCK_LIBS_$(1))" CLOCK_SPEF=$(TOP_CLOCK_SPEF_$(1)) CLOCK_BANKS= CLOCK_SKEW_LIMIT=0.4 \
   CLOCK_SDC=constraints/ssc_top/func.sdc \
-  openroad -exit -no_splash -threads 4 tests/clock/report.tcl > build/ssc_top/clock/$(1).txt 2>&1; \
-  status=$$?; grep -E '^(MISS|CLOCK REPORT)' build/ssc_top/clock/$(1).txt; exit $$status)
+  openroad -exit -no_splash -threads 4 tests/clock/report.tcl > $(TOP_CLOCK_OUT)/$(1).txt 2>&1; \
+  status=$$?; grep -E '^(MISS|CLOCK REPORT)' $(TOP_CLOCK_OUT)/$(1).txt; exit $$status)
 
 # The H-tree's wires per net and layer on the final database, held to TopMetal1 and
 # TopMetal2 (tests/clock/htree_wires.tcl)
-top_htree_wires = (cd $(TOP_REPO) && CLOCK_DB=$(TOP_ECO_RESULTS)/6_final.odb \
-  openroad -exit -no_splash tests/clock/htree_wires.tcl > build/ssc_top/clock/htree_wires.txt 2>&1; \
-  status=$$?; grep -E '^(MISS|HTREE)' build/ssc_top/clock/htree_wires.txt; \
-  grep -q '^HTREE PASS' build/ssc_top/clock/htree_wires.txt && exit $$status)
+top_htree_wires = (cd $(TOP_REPO) && CLOCK_DB=$(TOP_CLOCK_DB) \
+  openroad -exit -no_splash tests/clock/htree_wires.tcl > $(TOP_CLOCK_OUT)/htree_wires.txt 2>&1; \
+  status=$$?; grep -E '^(MISS|HTREE)' $(TOP_CLOCK_OUT)/htree_wires.txt; \
+  grep -q '^HTREE PASS' $(TOP_CLOCK_OUT)/htree_wires.txt && exit $$status)
 
 top-clock:
-	mkdir -p $(TOP_REPO)/build/ssc_top/clock
+	mkdir -p $(TOP_CLOCK_OUT)
 	status=0; $(call top_clock_corner,slow) || status=1; $(call top_clock_corner,fast) || status=1; \
 	  $(top_htree_wires) || status=1; exit $$status
