@@ -17,7 +17,7 @@ include eco/gain/checks.mk
 STDCELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_RUNS = workload samebin gaps config steps scale reset testmode classes bist bistfault
 
-.PHONY: all vectors model-test bench entries floorplan-check early ci signoff clean
+.PHONY: all vectors model-test bench entries floorplan-check early ci signoff signoff-1.1 clean
 
 all: part-place top-place
 
@@ -48,16 +48,23 @@ entries:
 clean:
 	rm -rf build/*
 
-# Both levels from the RTL to GDS, their sign-off, and the project's own checks on the
-# final data. Every step runs, and the target fails if any of them failed. After a change
-# that moves the main figures, SIGNOFF_ARGS=--record writes them to runs/signoff.csv,
-# which sign-off's record check compares later runs against.
+# Release 1.2: release 1.1's databases of both levels, the gain-set ECO on the partition,
+# the top on the new partition views, sign-off of both ECO configurations and the
+# project's own checks on the ECO's data (eco/gain/checks.mk). Every step runs, and the
+# target fails if any of them failed. After a change that moves the main figures,
+# SIGNOFF_ARGS=--record writes them to runs/signoff.csv, which sign-off's record check
+# compares later runs against.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = part-signoff part-clock top-signoff top-clock top-picture flat-timing power-check \
-  tm2-check antenna-strict scan-check xcheck views
 
 signoff:
-	status=0; for step in $(SIGNOFF_STEPS); do \
+	$(MAKE) --no-print-directory gain-signoff
+
+# Release 1.1's own sign-off and checks on its databases, as they were released
+SIGNOFF_11_STEPS = part-signoff part-clock top-signoff top-clock top-picture flat-timing power-check \
+  tm2-check antenna-strict scan-check xcheck views
+
+signoff-1.1:
+	status=0; for step in $(SIGNOFF_11_STEPS); do \
 	  echo "== $$step"; start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step FAILED"; }; \
 	  echo "== $$step took $$(( $$(date +%s) - start )) s"; \
@@ -78,5 +85,8 @@ early: part-place top-synth
 ci: model-test
 	signoff run signoff/ssc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ssc_top
 	signoff run signoff/ssc_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ssc_part
+	$(MAKE) gain-sources
+	signoff run signoff/ssc_top_gain_eco.toml --only lock,design,bench --out build/signoff/ci_ssc_top_gain_eco
+	signoff run signoff/ssc_part_gain_eco.toml --only lock,design,bench --out build/signoff/ci_ssc_part_gain_eco
 	$(MAKE) floorplan-check
 	$(MAKE) early TOP_PART_VIEWS=placed

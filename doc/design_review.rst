@@ -8,7 +8,8 @@ corners, the clock and power plans, and the design's own hazards. Every row belo
 a fault that was shown with a failing case. R1 to R12 were found in that check, and
 R13 and R14 were found later by reading the plan, and all fourteen are fixed in the
 specification. R21 to R30 came from the layouts and their runs, and the fix column says
-which of them stay open. The last column names the
+which of them stay open. R31 to R34 came from the same kind of check of the one-gain-set
+change of release 1.2, made before its patch was written. The last column names the
 bench runs and flow runs that cover each one.
 
 .. list-table::
@@ -135,8 +136,8 @@ bench runs and flow runs that cover each one.
    * - R15
      - Gains can change only through a configuration packet between a sweep's last beat and the next header, so a single gain set loaded one cycle after the header's deal would serve every beat. The second set in each partition (about 130 cells) is never needed at the ports.
      - low
-     - Accepted, not done: the RTL was frozen with both sets, since the change would have meant a new layout of both levels. The second set costs about 130 cells a partition, and its select mutants survive for this reason.
-     - config run with a packet right before the header, and the partition mutant draw
+     - Closed in release 1.2. The RTL was frozen with both sets, so the change is an ECO on release 1.1's routed partition (``eco/gain``): the second set, its clock gate, the set toggle, classification's copy of it and bit 2 of ``gain_select`` are gone, 217 cells fewer a partition. The specification's Gains section gives the edge argument.
+     - config run with a packet right before the header, the partition mutant draw on the patched RTL, and the clean run of release 1.2 (runs/release_1_2.rst)
    * - R16
      - The peak table occupancy is 3, and ``INFLIGHT_ENTRIES`` is 8, so slots 3 to 7 are never used.
      - medium
@@ -212,6 +213,26 @@ bench runs and flow runs that cover each one.
      - low
      - Fixed: an input that the mode bounds with ``set_max_delay -ignore_clock_latency`` is taken apart, and the view fails if such an input counts from a reference pin.
      - ``make views`` in the clean run of release 1.1, and the bad-input run in runs/release_1_1.rst
+   * - R31
+     - At the partition's own ports one gain set changes what a header dealt one slot after a data beat does. With the header in the next slot and new gains, the set is written at the edge before stage 1 samples that beat, which then gets the new gains where release 1.1 gave it the old ones.
+     - medium
+     - Fixed in the interface: a header with new gains is dealt at least two slots after the previous sweep's last data beat. The top always keeps this, since the configuration packet takes a slot between them, so nothing changes at the block's ports.
+     - config run (the packet right before the header, h = L+2, eleven times)
+   * - R32
+     - A set written one edge early, from ``dl_valid`` and ``dl_type`` instead of the deal input register, passes a test whose new gains do not change the last beat's result, for example new gains of a class that the last beat does not have.
+     - low
+     - The config run's random gains change every class, and its h = L+2 cases fail such a variant: the locked bench run on it failed the config run at stimulus line 49, a sweep's last beat followed by a packet and a header, and seven other runs.
+     - config run, and the early-write variant in runs/release_1_2.rst
+   * - R33
+     - In the h = L+2 case the set is written at the edge at which stage 1 samples it, which release 1.1 never did. A timing exception on the set's registers would hide a hold miss there.
+     - low
+     - No change needed: no exception names the set's registers, so sign-off times the path from the set to stage 1 for hold like any other.
+     - sign-off's slack and exceptions checks in the clean run of release 1.2
+   * - R34
+     - The argument needs headers and data beats to take the same number of edges from the deal input to stage 1. A stage added to data beats alone (the spare latency allows one) would move the last beat's sample to L+7, after the write.
+     - low
+     - The specification's Gains section states the condition. A repeater stage on the deal, which delays headers and data alike, keeps it.
+     - config run
 
 The specification departs from the plan in a few places: a second filter stage from
 the start (latency 10), the weight dealt with every data beat, one read per beat, no

@@ -250,6 +250,14 @@ only loads the top's pending gains, which the next header then carries.
      - [63:0]
      - gain set of the new sweep, laid out as in the configuration packet
 
+A partition writes a header's gains into its one gain set one edge after it captures the
+header, and filter stage 1 reads the set for a data beat three edges after the capture.
+A header whose gains differ from the previous header's must therefore be dealt at least
+two slots after the last data beat of the previous sweep, or that beat is filtered with
+the new gains. The top always keeps this distance, because the configuration packet that
+changes the gains takes a slot of its own between the two sweeps. A bench that drives a
+partition's deal port directly must keep it too.
+
 Neighbour exchange
 ------------------
 

@@ -250,6 +250,10 @@ the new sweep, accepted at 103, samples at 109 and reads the new ones. A write o
 earlier would give the last beat the new gains, so this case (h = L+2) must be in the
 testbench, and the configuration run contains it.
 
+The argument holds only while headers and data beats take the same number of edges from
+the deal input register to stage 1. A repeater stage on the deal delays both alike, but
+a stage added to data beats alone would move the last beat's sample past the write.
+
 History layout
 --------------
 

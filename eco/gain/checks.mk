@@ -37,7 +37,7 @@ GAIN_TOP_ORFS = $(MAKE) --no-print-directory -C $(GAIN_CHECKS_REPO) -f $(FLOW_HO
   DESIGN_CONFIG=$(GAIN_CHECKS_REPO)/flow/ssc_top/config.mk FLOW_VARIANT=gain PART_VIEWS=$(GAIN_ABSTRACT) \
   ADDITIONAL_GDS=$(GAIN_PART_RESULTS)/6_final.gds
 
-top-gain: part-gain-abstract
+top-gain: top-eco part-gain-abstract
 	cmp $(GAIN_ABSTRACT)/ssc_part.lef $(PART_FINAL_VIEWS)/ssc_part.lef
 	mkdir -p $(GAIN_TOP_RESULTS)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(GAIN_TOP_RESULTS)/
