@@ -314,8 +314,10 @@ package require json
 set mapped [dict get [json::json2dict [read [open $work/cone_out.json]]] modules gain_cone]
 
 # Edit
-# Fillers go first, so that the new cells find room near their nets.
+# Fillers go first, so that the new cells find room near their nets, and the router
+# keeps its current routes and takes up only the nets that change.
 remove_fillers
+global_route -start_incremental
 
 set output_place [dict create]
 dict for {name net} $cone_outputs {
@@ -338,7 +340,9 @@ foreach inst [concat [dict values $cone] [dict values $removed]] {
   odb::dbInst_destroy $inst
 }
 
-# Nets left without pins are destroyed once the edit is done, each once.
+# Nets left without pins are destroyed only once the global router's incremental mode
+# has ended. Destroyed inside it, they stopped global_route -end_incremental with
+# signal 11 in updateDirtyRoutes.
 set emptied [dict create]
 
 # nets of the mapped cone
@@ -434,22 +438,21 @@ if {$enable ne $header_valid} {
   set driver [net_driver $enable]
   error "gain ECO: set 0's clock gate is enabled by [$enable getName] ([expr {$driver eq "NULL" ? "no driver" : [[$driver getMaster] getName]}]), not by [$header_valid getName]"
 }
-puts "gain ECO: [dict size $removed_cells] cells removed, [dict size $added_cells] added"
-set listing [open $::env(REPORTS_DIR)/gain_eco_cells.txt w]
-dict for {name master} [lsort -stride 2 -index 0 $removed_cells] {
-  puts $listing "removed $master $name"
-}
-dict for {name inst} $added_cells {
-  puts $listing "added [[$inst getMaster] getName] $name"
-}
-close $listing
 
 # Placement of the new cells
-# A cell that drives one of the cone's outputs takes the place of the cell that drove it
-# before. Every other new cell goes to the mean of
-# the outputs that it feeds. The late inputs, the comparisons of cell and history, then
-# meet their stage-1 registers over short wires, and the long wires carry the gains and
-# the class, which settle early in the cycle. The legalizer finds each cell a site.
+# A cell that reads the kept gain set stands at the mean of the registers that it reads,
+# so the 64 gain wires stay short and only the selected gains travel. Every other new
+# cell goes to the mean of the cone's outputs that it feeds, where the cells that drove
+# them stood, so the late comparisons of cell and history reach their stage-1 registers
+# over short wires. The legalizer then finds each cell a site.
+set gain_registers [dict create]
+foreach inst [find_insts {u_filter.g_gain_set?0?.gains_q?*?$_DFF*}] {
+  dict set gain_registers [[[$inst findITerm Q] getNet] getName] [$inst getLocation]
+}
+if {[dict size $gain_registers] != 64} {
+  error "gain ECO: 64 registers of the kept set expected, [dict size $gain_registers] found"
+}
+
 proc fed_outputs {inst} {
   set found [dict create]
   set queue [output_nets $inst]
@@ -473,11 +476,7 @@ proc fed_outputs {inst} {
   dict values $found
 }
 
-dict for {name inst} $added_cells {
-  set places [fed_outputs $inst]
-  if {![llength $places]} {
-    error "gain ECO: new cell $name feeds no output of the cone"
-  }
+proc mean_place {places} {
   set sum_x 0
   set sum_y 0
   foreach place $places {
@@ -485,9 +484,134 @@ dict for {name inst} $added_cells {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  $inst setLocation [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
+  list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
+}
+
+dict for {name inst} $added_cells {
+  set sources {}
+  foreach iterm [input_iterms $inst] {
+    set net_name [[$iterm getNet] getName]
+    if {[dict exists $gain_registers $net_name]} {
+      lappend sources [dict get $gain_registers $net_name]
+    }
+  }
+  if {![llength $sources]} {
+    set sources [fed_outputs $inst]
+  }
+  if {![llength $sources]} {
+    error "gain ECO: new cell $name reads no gain and feeds no output of the cone"
+  }
+  $inst setLocation {*}[mean_place $sources]
   $inst setPlacementStatus PLACED
 }
+
+# Fanout
+# The kit's Liberty allows a fanout of 8. Where the new cells take a net past it, they
+# move onto buffers of their own, eight loads each, set at the mean of their loads.
+set max_fanout 8
+set buffer_master [$db findMaster sg13g2_buf_2]
+set buffer_index 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $emptied $name]} {
+    continue
+  }
+  set new_loads {}
+  set old_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[dict exists $added_cells [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    } else {
+      incr old_loads
+    }
+  }
+  if {$old_loads + [llength $new_loads] <= $max_fanout || ![llength $new_loads]} {
+    continue
+  }
+  set groups [expr {([llength $new_loads] + $max_fanout - 1) / $max_fanout}]
+  if {$old_loads + $groups > $max_fanout} {
+    error "gain ECO: net $name keeps $old_loads loads of its own and needs $groups buffers"
+  }
+  for {set group 0} {$group < $groups} {incr group} {
+    set loads [lrange $new_loads [expr {$group * $max_fanout}] [expr {($group + 1) * $max_fanout - 1}]]
+    set buffer [odb::dbInst_create $block $buffer_master "gain_eco_buffer_$buffer_index"]
+    set output [odb::dbNet_create $block "gain_eco_buffer_net_$buffer_index"]
+    incr buffer_index
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set places {}
+    foreach iterm $loads {
+      lappend places [[$iterm getInst] getLocation]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation {*}[mean_place $places]
+    $buffer setPlacementStatus PLACED
+    dict set added_cells [$buffer getName] $buffer
+    dict set touched [$output getName] 1
+  }
+}
+puts "gain ECO: $buffer_index buffers for the fanout limit"
+
+# Long wires
+# The cone's wires between the gain registers and stage 1 run about 600 um, and release
+# 1.1 had 12 repair buffers of its own on them. Every changed net whose loads lie over
+# 200 um from its driver gets a buffer beside the driver for those loads, eight at most
+# each. repair_design could not do this with the untouched cells held (RSZ-3006 on a net
+# with such a cell among its loads), and without the hold it would change them too.
+set long_wire [ord::microns_to_dbu 200]
+set long_master [$db findMaster sg13g2_buf_4]
+set long_index 0
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $emptied $name] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $long_wire} {
+      lappend far $iterm
+    }
+  }
+  for {set first 0} {$first < [llength $far]} {incr first $max_fanout} {
+    set buffer [odb::dbInst_create $block $long_master "gain_eco_long_$long_index"]
+    set output [odb::dbNet_create $block "gain_eco_long_net_$long_index"]
+    incr long_index
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm [lrange $far $first [expr {$first + $max_fanout - 1}]] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    dict set added_cells [$buffer getName] $buffer
+    dict set touched [$output getName] 1
+  }
+}
+puts "gain ECO: $long_index buffers for long wires"
+
+puts "gain ECO: [dict size $removed_cells] cells removed, [dict size $added_cells] added"
+set listing [open $::env(REPORTS_DIR)/gain_eco_cells.txt w]
+dict for {name master} [lsort -stride 2 -index 0 $removed_cells] {
+  puts $listing "removed $master $name"
+}
+dict for {name inst} $added_cells {
+  puts $listing "added [[$inst getMaster] getName] $name"
+}
+close $listing
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -503,17 +627,8 @@ foreach inst $locked {
 }
 check_placement
 
-foreach net [dict values $emptied] {
-  if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
-    error "gain ECO: net [$net getName] was emptied and has pins again"
-  }
-  odb::dbNet_destroy $net
-}
-
 # Routing
-# The router keeps its current routes and takes up only the nets that change: every net
-# that gained or lost a pin loses its wires and is routed again.
-global_route -start_incremental
+# Every net that gained or lost a pin loses its wires and is routed again.
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -528,6 +643,12 @@ foreach name [dict keys $touched] {
 }
 puts "gain ECO: [llength $locked] cells locked, $rerouted nets rerouted"
 global_route -end_incremental
+foreach net [dict values $emptied] {
+  if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+    error "gain ECO: net [$net getName] was emptied and has pins again"
+  }
+  odb::dbNet_destroy $net
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_gain_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
