@@ -6,7 +6,7 @@ Mousebird-SSC is delivered as one hard block, ``ssc_top``, with its four partiti
 ``ssc_part`` and their 16 SRAMs inside. It is built in IHP SG13G2 on all seven metal
 layers, Metal1 to TopMetal2, and runs on one clock, ``clk``, at 11.76 ns. The figures
 here come from the clean sign-off run, T13 (top) on S7 (partition), unless a row says
-otherwise.
+otherwise. Release 1.2 left every port and pin as it was.
 
 Outline and abutment
 ====================
@@ -266,6 +266,13 @@ both levels, and lists each file with its size in ``MANIFEST.txt``.
    * - fast
      - 1.32 V, -40 C
      - hold. The SRAM's view is the kit's only fast one, at -55 C.
+
+Release 1.2 changes only the inside of the partition. Its ports, pins, pin order,
+outline and LEF are those of release 1.1 (the flow stops if the new LEF differs), and the
+top's database is release 1.1's. Integration must take again the partition's GDS and its
+Liberty views at all three corners, the assembled GDS, the partition's netlist and SPEF,
+and the block's Liberty views, whose figures come from flat timing. ``make signoff``
+writes release 1.2's views to ``build/views_gain/``, under the same names as above.
 
 The Liberty views give one delay per arc, taken from the late paths, so they overstate
 the earliest outputs. In T9 a merge output left a partition 0.55 ns before its view's

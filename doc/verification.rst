@@ -121,6 +121,36 @@ never need the other set; the BIST read enable held high during BIST writes, whi
 the macro treats as a write-through; and lost resets of registers that are loaded
 before any output depends on them.
 
+Release 1.2
+===========
+
+Release 1.2 runs the same bench, unchanged, on the patched RTL of ``eco/gain``
+(``designs/ssc_part_gain.json`` and ``designs/ssc_top_gain.json``). One run is added,
+``bistfault`` with ``+sram_alias``, from a patch of the SRAM model in
+``eco/gain/tests.patch`` that adds a fault and changes nothing else. With it, a write to
+word 0x4B3 of bank n of partition n in session n also lands in word 0x4F3, an address
+decoder fault that March C- finds and every session must report. The run was added
+because the partition's control draw on the patched RTL held a new survivor, bank 2's
+BIST write gate inverted, which writes on the read commands. The stuck bit of the
+``bistfault`` run does not show it, since a write with read enable returns the new word,
+but the alias fault does (session 2 reported ``bist_fail`` 0 where 1 was expected).
+
+The case that the one gain set depends on, a configuration packet between a sweep's last
+data beat and the next header with h = L+2, is in the ``config`` run eleven times. A
+copy of the patched RTL that writes the set one edge early, from ``dl_valid`` and
+``dl_type``, failed the ``config`` run at stimulus line 49 (that case) and seven other
+runs, and passed only ``scale``, ``bist`` and ``bistfault``.
+
+``signoff run signoff/ssc_part_gain_eco.toml --only lock,design,bench,coverage,mutants``
+on the patched RTL: all twelve runs pass, coverage is 100% of lines (229 of 229) and of
+branches (65 of 65), and the mutants caught are 26 of 30 in the general draw and 14 of 20
+in control logic, the bar itself. Without the added run the control draw caught 13. The
+top's draw caught 28 of 30 and 19 of 20, as in release 1.1. The survivors are of the
+kinds listed above: lost resets of BIST registers that are cleared while reset is held,
+in-flight slots that no stream reaches, the allocation chain, and a slot that allocates
+beside the lowest free one, which only duplicates an equal entry. None lies in the gain
+logic. The gain-set select survivors of release 1.1 are gone with the logic.
+
 Own checks
 ==========
 

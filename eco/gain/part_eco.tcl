@@ -162,6 +162,7 @@ proc scan_next {net} {
 }
 
 set touched [dict create]
+set moved_pins [dict create]
 set moved 1
 while {$moved} {
   set moved 0
@@ -175,6 +176,7 @@ while {$moved} {
       $iterm disconnect
       $iterm connect $scan_net
       dict set touched [$scan_net getName] 1
+      dict set moved_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
       incr moved
     }
   }
@@ -370,6 +372,7 @@ dict for {port entry} [dict get $mapped ports] {
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $target
+    dict set moved_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
   }
   if {[llength [$net getBTerms]]} {
     error "gain ECO: port net $name would be merged"
@@ -440,11 +443,12 @@ if {$enable ne $header_valid} {
 }
 
 # Placement of the new cells
-# A cell that reads the kept gain set stands at the mean of the registers that it reads,
-# so the 64 gain wires stay short and only the selected gains travel. Every other new
-# cell goes to the mean of the cone's outputs that it feeds, where the cells that drove
-# them stood, so the late comparisons of cell and history reach their stage-1 registers
-# over short wires. The legalizer then finds each cell a site.
+# Every new cell goes to the mean of the cone's outputs that it feeds, where the cells
+# that drove them stood, so the class and the late comparisons of cell and history reach
+# stage 1 over short wires. The long wires carry the gains, which change once a sweep,
+# straight from the kept set's registers. With the cells that read the gains set beside
+# those registers instead, 73 wires across the 600 um to stage 1 needed buffers. The
+# legalizer then finds each cell a site.
 set gain_registers [dict create]
 foreach inst [find_insts {u_filter.g_gain_set?0?.gains_q?*?$_DFF*}] {
   dict set gain_registers [[[$inst findITerm Q] getNet] getName] [$inst getLocation]
@@ -488,18 +492,9 @@ proc mean_place {places} {
 }
 
 dict for {name inst} $added_cells {
-  set sources {}
-  foreach iterm [input_iterms $inst] {
-    set net_name [[$iterm getNet] getName]
-    if {[dict exists $gain_registers $net_name]} {
-      lappend sources [dict get $gain_registers $net_name]
-    }
-  }
+  set sources [fed_outputs $inst]
   if {![llength $sources]} {
-    set sources [fed_outputs $inst]
-  }
-  if {![llength $sources]} {
-    error "gain ECO: new cell $name reads no gain and feeds no output of the cone"
+    error "gain ECO: new cell $name feeds no output of the cone"
   }
   $inst setLocation {*}[mean_place $sources]
   $inst setPlacementStatus PLACED
@@ -558,12 +553,14 @@ puts "gain ECO: $buffer_index buffers for the fanout limit"
 
 # Long wires
 # The cone's wires between the gain registers and stage 1 run about 600 um, and release
-# 1.1 had 12 repair buffers of its own on them. Every changed net whose loads lie over
-# 200 um from its driver gets a buffer beside the driver for those loads, eight at most
-# each. repair_design could not do this with the untouched cells held (RSZ-3006 on a net
-# with such a cell among its loads), and without the hold it would change them too.
+# 1.1 had 12 repair buffers of its own on them. Every pin that the ECO added or moved and
+# that lies over 200 um from its net's driver is driven by a buffer beside the driver,
+# eight such pins at most to a buffer. Pins that release 1.1 already had on the net keep
+# their wires, and the kept set's registers drive theirs themselves, since they switch
+# once a sweep. repair_design could not do this with the untouched cells held (RSZ-3006 on
+# a net with such a cell among its loads), and without the hold it would change them too.
 set long_wire [ord::microns_to_dbu 200]
-set long_master [$db findMaster sg13g2_buf_4]
+set long_master [$db findMaster sg13g2_buf_2]
 set long_index 0
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
@@ -580,7 +577,15 @@ foreach name [lsort [dict keys $touched]] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    lassign [[$iterm getInst] getLocation] x y
+    set load [$iterm getInst]
+    if {[dict exists $gain_registers $name]} {
+      continue
+    }
+    if {![dict exists $added_cells [$load getName]]
+        && ![dict exists $moved_pins "[$load getName]/[[$iterm getMTerm] getName]"]} {
+      continue
+    }
+    lassign [$load getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $long_wire} {
       lappend far $iterm
     }
@@ -652,10 +657,16 @@ foreach net [dict values $emptied] {
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_gain_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
-if {[repair_antennas]} {
+# Rerouted nets can break the antenna rule again, so repair and route until the check
+# is clean. One round left net2222 at a ratio of 224.5 against 200, which sign-off found.
+# repair_antennas returns true with nothing found, so check_antennas decides.
+for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
+  repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_gain_antennas.log
+if {[check_antennas -report_file $::env(REPORTS_DIR)/6_0_gain_antennas.log]} {
+  error "gain ECO: antenna violations remain after $round rounds of repair"
+}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
