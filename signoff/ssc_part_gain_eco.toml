@@ -51,7 +51,7 @@ reason = "scan flops are swapped in and stitched by location in the flow"
 # 39.0686 mW). The removed set is the second gain set's 64 registers, its clock gate, the
 # set toggle, classification's copy of it and bit 2 of gain_select: 68 cells of
 # 4,287.427 um2. The resynthesized cone needs 109 new cells, the fanout limit 4 buffers and
-# the long wires to stage 1 another 49, and the ECO adds no others.
+# the long wires to stage 1 another 22, and the ECO adds no others.
 [[goal]]
 figure = "placed_cells"
 max = 17588
@@ -62,7 +62,7 @@ max = 313250.717
 
 [[goal]]
 figure = "cells_added"
-max = 162
+max = 135
 
 [[goal]]
 figure = "power_mw"

@@ -321,6 +321,12 @@ set mapped [dict get [json::json2dict [read [open $work/cone_out.json]]] modules
 remove_fillers
 global_route -start_incremental
 
+set old_readers [dict create]
+dict for {name inst} $cone {
+  foreach iterm [input_iterms $inst] {
+    dict lappend old_readers [[$iterm getNet] getName] [$inst getLocation]
+  }
+}
 set output_place [dict create]
 dict for {name net} $cone_outputs {
   dict set output_place $name [[net_driver $net] getLocation]
@@ -443,12 +449,12 @@ if {$enable ne $header_valid} {
 }
 
 # Placement of the new cells
-# Every new cell goes to the mean of the cone's outputs that it feeds, where the cells
-# that drove them stood, so the class and the late comparisons of cell and history reach
-# stage 1 over short wires. The long wires carry the gains, which change once a sweep,
-# straight from the kept set's registers. With the cells that read the gains set beside
-# those registers instead, 73 wires across the 600 um to stage 1 needed buffers. The
-# legalizer then finds each cell a site.
+# A new cell that drives one of the cone's outputs takes the place of the cell that drove
+# it. Any other new cell goes to the mean of the removed cells that read the same inputs
+# of the cone, and one that reads none of them to the mean of the outputs that it feeds.
+# The new cone then lies about where the old one did. At the mean of the outputs alone,
+# the cone sent 49 wires across the 600 um from the gain registers to stage 1, and their
+# buffers took the workload's power to 39.111 mW. The legalizer finds each cell a site.
 set gain_registers [dict create]
 foreach inst [find_insts {u_filter.g_gain_set?0?.gains_q?*?$_DFF*}] {
   dict set gain_registers [[[$inst findITerm Q] getNet] getName] [$inst getLocation]
@@ -492,9 +498,25 @@ proc mean_place {places} {
 }
 
 dict for {name inst} $added_cells {
-  set sources [fed_outputs $inst]
+  set sources {}
+  foreach net [output_nets $inst] {
+    if {[dict exists $output_place [$net getName]]} {
+      lappend sources [dict get $output_place [$net getName]]
+    }
+  }
   if {![llength $sources]} {
-    error "gain ECO: new cell $name feeds no output of the cone"
+    foreach iterm [input_iterms $inst] {
+      set net_name [[$iterm getNet] getName]
+      if {[dict exists $old_readers $net_name]} {
+        lappend sources {*}[dict get $old_readers $net_name]
+      }
+    }
+  }
+  if {![llength $sources]} {
+    set sources [fed_outputs $inst]
+  }
+  if {![llength $sources]} {
+    error "gain ECO: new cell $name reads no input of the cone and feeds no output"
   }
   $inst setLocation {*}[mean_place $sources]
   $inst setPlacementStatus PLACED
@@ -556,8 +578,9 @@ puts "gain ECO: $buffer_index buffers for the fanout limit"
 # 1.1 had 12 repair buffers of its own on them. Every pin that the ECO added or moved and
 # that lies over 200 um from its net's driver is driven by a buffer beside the driver,
 # eight such pins at most to a buffer. Pins that release 1.1 already had on the net keep
-# their wires, and the kept set's registers drive theirs themselves, since they switch
-# once a sweep. repair_design could not do this with the untouched cells held (RSZ-3006 on
+# their wires, and the kept set's registers drive their wires to the new cells
+# themselves, since they switch once a sweep. A scan hop that moved onto such a register
+# is buffered like any other (316.8 fF on one register without). repair_design could not do this with the untouched cells held (RSZ-3006 on
 # a net with such a cell among its loads), and without the hold it would change them too.
 set long_wire [ord::microns_to_dbu 200]
 set long_master [$db findMaster sg13g2_buf_2]
@@ -578,7 +601,7 @@ foreach name [lsort [dict keys $touched]] {
       continue
     }
     set load [$iterm getInst]
-    if {[dict exists $gain_registers $name]} {
+    if {[dict exists $gain_registers $name] && [dict exists $added_cells [$load getName]]} {
       continue
     }
     if {![dict exists $added_cells [$load getName]]
