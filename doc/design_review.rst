@@ -136,7 +136,7 @@ bench runs and flow runs that cover each one.
    * - R15
      - Gains can change only through a configuration packet between a sweep's last beat and the next header, so a single gain set loaded one cycle after the header's deal would serve every beat. The second set in each partition (about 130 cells) is never needed at the ports.
      - low
-     - Closed in release 1.2. The RTL was frozen with both sets, so the change is an ECO on release 1.1's routed partition (``eco/gain``): the second set, its clock gate, the set toggle, classification's copy of it and bit 2 of ``gain_select`` are gone, 217 cells fewer a partition. The specification's Gains section gives the edge argument.
+     - Closed in release 1.2. The RTL was frozen with both sets, so the change is an ECO on release 1.1's routed partition (``eco/gain``): the second set, its clock gate, the set toggle, classification's copy of it and bit 2 of ``gain_select`` are gone, 183 cells and 6,203 um2 fewer a partition (S10). The specification's Gains section gives the edge argument.
      - config run with a packet right before the header, the partition mutant draw on the patched RTL, and the clean run of release 1.2 (runs/release_1_2.rst)
    * - R16
      - The peak table occupancy is 3, and ``INFLIGHT_ENTRIES`` is 8, so slots 3 to 7 are never used.

@@ -2,6 +2,86 @@
 Mousebird-SSC releases
 ==============================
 
+Release 1.2
+===========
+
+Release 1.2 is commit e0ad78b of this repository. The clean ``make signoff`` run on an
+empty build folder at that commit (S10 for the partition, T17 for the top, recorded in
+runs/release_1_2.rst) gave the layouts, the figures in the README and the hand-off views
+that it writes to build/views_gain/. No tag was set.
+
+Changes from 1.1
+----------------
+
+* Each partition keeps one gain set, which every header writes, where release 1.1 kept
+  two and carried a set select with every beat (review R15, the specification's Gains
+  section). The change is an ECO: ``eco/gain/rtl.patch`` on a copy of the frozen RTL, and
+  ``eco/gain/part_eco.tcl`` on release 1.1's routed partition. It removed 326 cells
+  (the 64 registers of the second set, its clock gate and gated clock tree, the set
+  toggle and its two copies, and the 231 cells of the cone that they fed) and added 135
+  (the resynthesized cone of 109 cells, 4 buffers for the fanout limit and 22 for long
+  wires). The scan chains were restitched around the removed registers, and partition
+  chain 1 is 67 flops shorter.
+* ``make signoff`` runs the ECO on release 1.1's rebuilt databases and signs off the ECO
+  configurations ``signoff/ssc_part_gain_eco.toml`` and ``signoff/ssc_top_gain_eco.toml``,
+  which include the locked limits unchanged, name the start databases under
+  ``[frozen]`` and hold the ECO's own targets as goals. ``make signoff-1.1`` runs release
+  1.1's own sign-off.
+* The bench, unchanged, runs on the patched RTL, with one added run from a patch of the
+  SRAM model (``eco/gain/tests.patch``, doc/verification.rst).
+* The interface states when a partition may be dealt a header with new gains (review
+  R31).
+
+What did not change: the partition's ports, pins, pin order, outline and LEF, the
+placement of every cell that the ECO did not remove, and the top's database (netlist,
+placement, clock tree, pins, pin order and outline). Integration must take again the
+partition's GDS, its Liberty views at all three corners, its netlist and SPEF, the
+assembled GDS and the block's Liberty views (doc/integration.rst).
+
+Release 1.1 stays buildable: ``make signoff-1.1`` on this commit builds and signs off
+the same databases, and commit f2307b7 builds it as released. ``make signoff-1.1`` was
+not run for this release; the clean run rebuilt release 1.1's databases as the ECO's
+start, and sign-off's ``frozen`` check compared them with the ECO's result.
+
+Verdicts
+--------
+
+``signoff run --release`` ran on the clean run's data at both levels, after it. The
+counts are those that each run printed. In ``make signoff SIGNOFF_ARGS=--record`` the
+``record`` item writes runs/signoff.csv and is not counted, while the release run compares
+against it and counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``signoff run`` in ``make signoff``
+     - ``signoff run --release``
+   * - ``ssc_part_gain_eco``
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
+   * - ``ssc_top_gain_eco``
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``, 32 passed
+
+Every project check in the same run passed, so ``make signoff`` ended without a failure.
+One target of the specification stays unmet and listed in signoff/pending: the top's
+own logic fills 30% of its placeable block against 58%. The design is therefore not
+signed off against every target.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Where
+   * - The top's own logic against 58% utilization
+     - 30% of its placeable block, 11.1% of the area that the outline leaves to the top
+     - signoff/pending ``top_utilization``, runs/closure.rst (T12)
+
 Release 1.1
 ===========
 

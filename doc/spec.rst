@@ -1268,6 +1268,11 @@ totals differ from the flow's):
      - 150
      - 23
 
+The table gives the units of release 1.1. Release 1.2 keeps one gain set, which takes
+64 flops out of ``ssc_filter``, two out of ``ssc_classify`` and one out of
+``ssc_deal_in``. The patched partition synthesizes to 12,571 cells where release 1.1's
+gave 12,600.
+
 In the partition, the previous-sweep store is 1,024 flops with almost no logic,
 because each row has its own clock gate and so needs no hold multiplexer. The filter
 and interpolation work on 8-bit cells with 8-bit weights and gains, four lanes each,

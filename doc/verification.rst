@@ -149,7 +149,10 @@ top's draw caught 28 of 30 and 19 of 20, as in release 1.1. The survivors are of
 kinds listed above: lost resets of BIST registers that are cleared while reset is held,
 in-flight slots that no stream reaches, the allocation chain, and a slot that allocates
 beside the lowest free one, which only duplicates an equal entry. None lies in the gain
-logic. The gain-set select survivors of release 1.1 are gone with the logic.
+logic. The gain-set select survivors of release 1.1 are gone with the logic. The
+partition's sign-off in the clean run of release 1.2 (S10) gave the same mutant counts,
+100% of lines and branches, and the bench passing in all twelve runs on the RTL and, in
+``gatesim``, on the synthesized and final netlists.
 
 Own checks
 ==========

@@ -82,4 +82,173 @@ those, sign-off's ``electrical`` (28 of 28), ``slack`` (63 of 63), ``routing``,
 ``placement`` and ``frozen`` passed on release 1.1's data, and the flow's report gave
 +1.54 ns of setup.
 
-Runs S10 and T17 below were made with that script.
+That placement left the cone where it lay before only at its outputs. The cells that
+read the gains still stood beside the kept set's registers, 600 um from stage 1, so the
+cone sent 122 wires across, many of them on nets that toggle with every beat, and
+sign-off found the workload's power above S9's. The power goal failed at 39.145 mW, and
+sign-off's antenna check found one net, left by a single round of antenna repair::
+
+   fail power_mw: 39.145 (at most 39.069)
+   fail nets: 1 nets break an antenna rule: net2222 on Metal3 at output2223/A
+        (ratio 224.54, at most 200.00)
+
+The antenna repair now runs until ``check_antennas`` is clean (``repair_antennas``
+returns true even when it finds nothing, so the check decides), and buffers go only on
+pins that the ECO added or moved. Two placements followed, each on release 1.1's data
+with sign-off's layout, timing, power and goal checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - New cells placed
+     - Long-wire buffers
+     - Power (mW)
+     - Result
+   * - E6
+     - at the mean of the cone's outputs that they feed
+     - 49
+     - 39.111
+     - power goal failed (S9: 39.069)
+   * - E7
+     - where the removed cells that read the same cone inputs stood
+     - 21
+     - 39.030
+     - goals passed; a kept gain register at 316.8 fF, its wire carrying a moved scan hop
+
+In E7 the kept set's registers drove every wire of theirs unbuffered, the scan hop that
+moved onto one of them too. The script now buffers moved scan pins on those wires like
+any other, which made 22 buffers. Runs S10 and T17 below were made with that script.
+
+Clean run S10 and T17
+---------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran on a fresh clone of e0ad78b with
+an empty build folder. It rebuilt release 1.1's databases (the same netlists and DEF as
+S9 and T16, as a rebuild of b523a0d had shown byte for byte), ran the ECO and signed off
+both ECO configurations. Wall time of each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time (s)
+     - Result
+   * - ``part-gain-signoff`` (partition: release 1.1 flow and ECO, patched synthesis, gain ECO, sign-off)
+     - 3,708
+     - passed
+   * - ``part-gain-clock`` (partition clock report)
+     - 15
+     - passed
+   * - ``top-gain-signoff`` (top: release 1.1 flow and ECO, partition views, assembled GDS, sign-off)
+     - 1,905
+     - passed
+   * - ``top-gain-clock`` (top clock report and H-tree wires)
+     - 8
+     - passed
+   * - ``gain-flat-timing`` (flat timing)
+     - 140
+     - passed
+   * - ``gain-power-check`` (IR drop and grid current)
+     - 16
+     - passed
+   * - ``gain-tm2-check`` (TopMetal2 spacing)
+     - 1
+     - passed
+   * - ``gain-antenna-strict`` (strict antenna deck on the assembled GDS)
+     - 525
+     - passed
+   * - ``gain-scan-check`` (scan shift through every chain)
+     - 98
+     - passed
+   * - ``gain-xcheck`` (four-state reset check)
+     - 18
+     - passed
+   * - ``gain-views`` (hand-off views)
+     - 208
+     - passed
+
+The whole run took 6,642 s and ended with status 0.
+
+The ECO's sign-off run of the partition printed these figures of ``frozen``: cells_added 135, cells_removed 326, cells_resized 0, cells_moved 0, nets_rerouted 802.
+
+Before and after, against release 1.1's clean run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S9 and T16 (1.1)
+     - S10 and T17 (1.2)
+   * - Partition cells, placed
+     - 17,656
+     - 17,473
+   * - Partition cell area (um2)
+     - 317,538
+     - 311,335
+   * - Partition power, workload (mW)
+     - 39.069
+     - 39.027
+   * - Partition setup / hold, sign-off (ns)
+     - +1.220 / +0.093
+     - +0.960 / +0.094
+   * - Partition static IR drop, own share
+     - 0.10%
+     - 0.10%
+   * - Partition registers, synthesized
+     - 2,250
+     - 2,183
+   * - Top cell area (um2)
+     - 95,862
+     - 95,862
+   * - Block power with the partitions (mW)
+     - 163.551
+     - 163.385
+   * - Top setup ``func`` / ``shift``, sign-off (ns)
+     - +0.926 / +39.166
+     - +0.926 / +39.166
+   * - Top hold, sign-off (ns)
+     - +0.138
+     - +0.138
+   * - Flat setup ``func`` and ``bist`` / ``shift``, slow (ns)
+     - +0.690 / +38.930
+     - +0.690 / +38.930
+   * - Flat hold, slow / fast (ns)
+     - +0.055 / +0.045
+     - +0.045 / +0.045
+   * - Skew over all flops, flat, slow / fast (ns)
+     - 0.493 / 0.174
+     - 0.480 / 0.168
+   * - Skew in a partition, slow / fast (ns)
+     - 0.456 / 0.172
+     - 0.444 / 0.166
+   * - Skew over the top's flops, slow / fast (ns)
+     - 0.064 / 0.035
+     - 0.064 / 0.035
+   * - Hold buffers, partition / top
+     - 2.9% / 3.0%
+     - 2.9% / 3.0%
+   * - Static IR drop summed, VDD / VSS
+     - 0.16% / 0.16%
+     - 0.16% / 0.16%
+   * - Grid current, worst segment
+     - 21% of its limit
+     - 21% of its limit
+
+The partition's worst setup path is now the deal input register ``header_gains[28]`` to
+the port ``xv_out[12]`` (+0.960 ns). Its net lost the removed set's register and was
+routed again, with 185 fF on the register's output. The ECO's goals passed: 17,473 cells
+placed (at most 17,588), 311,334.710 um2 (at most 313,250.717), 135 cells added (at most
+135) and 39.027 mW of workload power against S9's 39.069 mW. Every partition draws
+0.042 mW less, and the block 163.385 mW against 163.551 mW.
+
+T17's final database equals release 1.1's rebuilt top database byte for byte, and the
+new partition LEF equals release 1.1's (``top-gain`` compares them). The top's
+``frozen`` check found its netlist, placement, clock tree, pins and pin order unchanged.
+It starts from release 1.1's DEF, because sign-off takes a start equal to the final
+database for an error. The outline is left out of it, since from a DEF sign-off reads
+the core as the rows, which lie in the spine alone, and the locked ``die_area_um2`` goal
+holds the outline instead.
+
+``signoff run --release`` on the run's data gave ``SIGNOFF PASS ssc_part_gain_eco``
+(31 passed) and ``SIGNOFF PASS ssc_top_gain_eco`` (32 passed).

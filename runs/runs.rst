@@ -301,3 +301,63 @@ modes and corners.
      - 0
      - 95,862
      - f2307b7
+   * - E1
+     - ssc_part
+     - gain-set ECO on S9's data: new cells at the mean of their nets; flow report only, logic checks of sign-off (pass)
+     - -0.12 (flow)
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - before c7e1a66 (runs/release_1_2.rst)
+   * - E5
+     - ssc_part
+     - gain-set ECO, new cells by the kept set's registers, 122 long-wire buffers; whole sign-off (fail: antenna, power goal)
+     - +1.319
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 312,955
+     - eebc865
+   * - E6
+     - ssc_part
+     - gain-set ECO, new cells at the cone's outputs, 49 long-wire buffers; sign-off's layout, timing and goals (fail: power 39.111 mW)
+     - +1.066
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 311,607
+     - 5df2543 with eebc865's antenna repair
+   * - E7
+     - ssc_part
+     - gain-set ECO, new cells where the removed readers of their inputs stood, 21 long-wire buffers; sign-off's layout, timing and goals (fail: 316.8 fF at one gain register)
+     - +1.067
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 311,315
+     - e0ad78b without its scan-hop buffers
+   * - S10
+     - ssc_part
+     - clean make signoff of release 1.2: release 1.1 rebuilt, gain-set ECO, whole sign-off of ssc_part_gain_eco (pass)
+     - +0.960
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 311,335
+     - e0ad78b
+   * - T17
+     - ssc_top
+     - clean make signoff of release 1.2: release 1.1's top with the new partition views, whole sign-off of ssc_top_gain_eco (pass), flat timing and every project check (pass)
+     - +0.926
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 95,862
+     - e0ad78b

@@ -14,6 +14,21 @@ ssc_part,setup_slack_ns,1.22012
 ssc_part,synth_cells,12600
 ssc_part,timed_endpoints,15568
 ssc_part,wire_length_um,1.26708e+06
+ssc_part_gain_eco,bench_cycles,4073
+ssc_part_gain_eco,bench_latency_cycles,10
+ssc_part_gain_eco,bench_sweep_cycles,33
+ssc_part_gain_eco,cell_area_um2,311335
+ssc_part_gain_eco,core_area_um2,2.48654e+06
+ssc_part_gain_eco,die_area_um2,2.51348e+06
+ssc_part_gain_eco,excepted_endpoints,96
+ssc_part_gain_eco,exceptions,7
+ssc_part_gain_eco,hold_slack_ns,0.093635
+ssc_part_gain_eco,period_ns,11.76
+ssc_part_gain_eco,power_mw,39.0269
+ssc_part_gain_eco,setup_slack_ns,0.959932
+ssc_part_gain_eco,synth_cells,12571
+ssc_part_gain_eco,timed_endpoints,14968
+ssc_part_gain_eco,wire_length_um,1.2698e+06
 ssc_top,bench_cycles,4073
 ssc_top,bench_latency_cycles,10
 ssc_top,bench_sweep_cycles,33
@@ -30,3 +45,19 @@ ssc_top,setup_slack_ns,0.926181
 ssc_top,synth_cells,2754
 ssc_top,timed_endpoints,7465
 ssc_top,wire_length_um,929571
+ssc_top_gain_eco,bench_cycles,4073
+ssc_top_gain_eco,bench_latency_cycles,10
+ssc_top_gain_eco,bench_sweep_cycles,33
+ssc_top_gain_eco,cell_area_um2,95862
+ssc_top_gain_eco,core_area_um2,1.09622e+07
+ssc_top_gain_eco,die_area_um2,1.09937e+07
+ssc_top_gain_eco,excepted_endpoints,12
+ssc_top_gain_eco,exceptions,11
+ssc_top_gain_eco,hold_slack_ns,0.137924
+ssc_top_gain_eco,max_delays_ns,11.76
+ssc_top_gain_eco,period_ns,11.76
+ssc_top_gain_eco,power_mw,163.385
+ssc_top_gain_eco,setup_slack_ns,0.926181
+ssc_top_gain_eco,synth_cells,2754
+ssc_top_gain_eco,timed_endpoints,7465
+ssc_top_gain_eco,wire_length_um,929571

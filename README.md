@@ -13,65 +13,85 @@ history with an attack-decay filter whose gains follow the class. The history of
 
 The RTL is frozen (commit 53e0d77), and with it the outline and the south edge's pin
 order, both recorded in doc/spec.rst. The die is 3,751.68 by 2,930.34 um
-(10,993,698 um2), and each partition 1,777.92 by 1,413.72 um.
+(10,993,698 um2), and each partition 1,777.92 by 1,413.72 um. Release 1.2 changes the
+partition by an ECO on release 1.1's layout: a patch of the RTL in `eco/gain`, applied to
+a copy, and a script on the routed database (below).
 
 Every figure below comes from one clean `make signoff` run on an empty build folder at
-commit f2307b7: run S9 for the partition and T16 for the top (runs/release_1_1.rst). Both
-levels pass the `signoff` command, which printed `SIGNOFF PASS ssc_part` with 29 passed
-and `SIGNOFF PASS ssc_top` with 30 passed. That run had `--record`, so the `record` item
-only wrote runs/signoff.csv. A plain `make signoff` with that file present counts it too,
-one more at each level. All of the project's own checks passed on the final data, flat
-timing across both levels in every mode included. One item stands in `signoff/pending`:
-the top's utilization (30% of its placeable block against 58%), so the block is **not
-signed off** against every target of the specification.
+commit e0ad78b: run S10 for the partition and T17 for the top (runs/release_1_2.rst),
+the ECO's sign-off configurations `signoff/ssc_part_gain_eco.toml` and
+`signoff/ssc_top_gain_eco.toml`. Both levels pass the `signoff` command, which printed
+`SIGNOFF PASS ssc_part_gain_eco` with 30 passed and `SIGNOFF PASS ssc_top_gain_eco` with
+31 passed. That run had `--record`, so the `record` item only wrote runs/signoff.csv. A
+plain `make signoff` with that file present counts it too, one more at each level. All
+of the project's own checks passed on the ECO's data, flat timing across both levels in
+every mode included. One item stands in `signoff/pending`: the top's utilization (30% of
+its placeable block against 58%), so the block is **not signed off** against every
+target of the specification.
 
 ## Targets and results
 
-| Target | Limit | Measured (S9, T16) |
+| Target | Limit | Measured (S10, T17) |
 | --- | --- | --- |
-| Setup, slow corner, 5% OCV, extracted | WNS >= 0 | partition +1.220 ns, top +0.926 ns in `func` (+39.166 ns in `shift`) |
-| Hold, slow and fast, extracted | >= 0 | partition +0.093 ns, top +0.138 ns |
-| Flat setup and hold across both levels | >= 0 in every mode | setup +0.690 ns (`shift` +38.930 ns), hold +0.055 ns slow and +0.045 ns fast |
+| Setup, slow corner, 5% OCV, extracted | WNS >= 0 | partition +0.960 ns, top +0.926 ns in `func` (+39.166 ns in `shift`) |
+| Hold, slow and fast, extracted | >= 0 | partition +0.094 ns, top +0.138 ns |
+| Flat setup and hold across both levels | >= 0 in every mode | setup +0.690 ns (`shift` +38.930 ns), hold +0.045 ns slow and +0.045 ns fast |
 | Throughput | 33 cycles a full sweep | 33 |
 | Latency, pins to pins | at most 12 cycles | 10 for every beat |
-| Partition utilization | 52% of placeable area | 51.9% (outline frozen) |
+| Partition utilization | 52% of placeable area | 51.9% at release 1.1's placement (outline frozen); the ECO took 2.0% of the cell area out |
 | Top utilization (own logic) | 58% | 30% of its placeable block, 11.1% of the area the outline leaves to the top (open) |
-| Clock tree | H-tree on TopMetal1 and TopMetal2 | 2,895.9 um of TopMetal1 and 339.1 um of TopMetal2; below them only via stacks and the 7.6 to 10.4 um legs into the partitions' Metal3 pins |
+| Clock tree | H-tree on TopMetal1 and TopMetal2 | 2,895.9 um of TopMetal1 and 339.1 um of TopMetal2; below them only via stacks and the 7.6 to 10.4 um legs into the partitions' Metal3 pins (the top's database is release 1.1's) |
 | Insertion delay | at most 5.1 ns | 2.463 ns slow, 1.066 ns fast, flat |
 | Tap arrival spread | at most 150 ps, both corners | 0 ps slow, 0 ps fast |
-| Skew over all flip-flops | at most 0.8 ns, flat | 0.493 ns slow, 0.174 ns fast |
-| Skew inside a partition | its 0.55 ns share (doc/spec.rst, Clocking) | 0.456 ns slow, 0.172 ns fast |
-| SRAM clock advance | 0.25 to 0.55 ns slow | 0.329 to 0.462 ns |
+| Skew over all flip-flops | at most 0.8 ns, flat | 0.480 ns slow, 0.168 ns fast |
+| Skew inside a partition | its 0.55 ns share (doc/spec.rst, Clocking) | 0.444 ns slow, 0.166 ns fast |
+| SRAM clock advance | 0.25 to 0.55 ns slow | 0.334 to 0.465 ns |
 | Reset net | 0.4 ns transition at every reset pin | partition 0.140 ns, top 0.168 ns (slow) |
 | Hold buffers | under 10% of cell area | partition 2.9%, top 3.0% |
 | Static IR drop | 3% summed per rail | 0.16% VDD, 0.16% VSS |
 | Grid current | within the LEF's DC limits | worst segment at 21% of its limit |
 | TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide | no line wider than 5 um |
 | DRC, LVS, antennas | clean | clean at both levels; the stricter antenna deck marks no gate |
-| Scan chains | ten chains shift in order | all ten on the final netlists |
-| Control outputs after reset | never unknown | none unknown, RTL and final netlists |
-| Bench mutants | sign-off's bars | 26 of 30 (partition), 28 of 30 (top) killed |
+| Scan chains | ten chains shift in order | all ten on the final netlists (partition chains of 1,125 and 1,058 flops) |
+| Control outputs after reset | never unknown | none unknown, patched RTL and final netlists |
+| Bench mutants | sign-off's bars | partition 26 of 30 and 14 of 20 in control logic, top 28 of 30 and 19 of 20 in control logic caught |
 | Coverage | 90% lines and branches | 100%, 100% |
 | Die area | the frozen outline | 10,993,698 um2 (top), 2,513,481 um2 (partition) |
+
+The ECO's own targets stand as goals in the partition's ECO configuration, against
+release 1.1's clean run S9:
+
+| Target | Limit | Measured (S10) |
+| --- | --- | --- |
+| Partition cells | S9's 17,656 less the 68 removed registers and clock gate | 17,473 |
+| Partition cell area | S9's 317,538.144 um2 less their 4,287.427 um2 | 311,334.710 um2 |
+| Cells added | the 109 of the resynthesized cone and the buffers that fanout and long wires need (26) | 135 |
+| Workload power | not above S9's 39.069 mW | 39.027 mW |
 
 Slack is sign-off's, with extracted parasitics and 5% OCV, worst over the modes where no
 mode is named. The top's own sign-off times the partitions through their Liberty views,
 so the flat figures come from the project's own script. The SRAM views are the kit's own
 at each corner. runs/signoff.csv holds the run's figures of both levels.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit f2307b7, whose clean run S9 and T16 gave every figure above. It
-changes three things from release 1.0 (commit 58951e2, which stays buildable as it was).
-The H-tree is drawn on TopMetal1 and TopMetal2 by its own script, where the routers had
-put half of it on Metal4 and Metal5. `rst_n` is constrained as it moves in each mode, as
-a clocked input at the test clock in scan shift and as an asynchronous input under a
-one-period bound otherwise, which removes the 12 ps flat miss of release 1.0. The reset
-net of both levels is a built buffer tree held to a 0.4 ns transition. The ECO now sizes
-up drivers that are over their capacitance limit on the extracted loads.
-`signoff run --release` on the run's data passed at both levels (`SIGNOFF PASS
-ssc_part`, 30 passed, and `SIGNOFF PASS ssc_top`, 31 passed). doc/release.rst gives
-both releases.
+Release 1.2 is commit e0ad78b, whose clean run S10 and T17 gave every figure above. Each
+partition keeps one gain set where release 1.1 kept two (review finding R15; the
+specification's Gains section shows why the second set served no function). The RTL and
+scripts of release 1.1 (commit f2307b7) are unchanged, and `make` rebuilds its databases.
+The RTL change is `eco/gain/rtl.patch`, which make applies to a copy under build/gain,
+and `eco/gain/part_eco.tcl` applies it to release 1.1's routed partition: it removes the
+second set, its clock gate, the set toggle and its copies (326 cells with the logic that
+only they fed), resynthesizes the cone that they fed, places the new cells where the old
+cone stood, restitches the scan chains and routes the changed nets. The partition's
+ports, pins, pin order, outline and the placement of every other cell are unchanged.
+The top's database is release 1.1's; it takes the new partition views, and its assembled
+GDS is made again. `signoff run --release` on the run's data passed at both levels (`SIGNOFF PASS ssc_part_gain_eco`, 31 passed, and `SIGNOFF PASS ssc_top_gain_eco`, 32 passed). doc/release.rst gives every release.
+
+Release 1.1 is rebuilt on this commit by `make signoff-1.1`, which runs its sign-off
+configurations `signoff/ssc_part.toml` and `signoff/ssc_top.toml` and its own checks on
+its databases, or from its own commit f2307b7. `make signoff` does not run them, and
+`make signoff-1.1` was not run for release 1.2.
 
 ## Using the repository
 
@@ -85,10 +105,11 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's own tests and the occupancy search, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the partition flow through
-placement with the floorplan and scan check (which must also fail on the unstitched
-floorplan database), and `signoff run --early` on the placed partition and the top's
-synthesized netlist.
+lock,design,bench,coverage,mutants` at both levels, `--only lock,design,bench` of both
+ECO configurations on the patched RTL (`make gain-sources` writes it), the partition
+flow through placement with the floorplan and scan check (which must also fail on the
+unstitched floorplan database), and `signoff run --early` on the placed partition and
+the top's synthesized netlist.
 
 Other targets: `make vectors` regenerates the bench vectors from the model, `make bench`
 runs the bench in Verilator outside sign-off, `make entries` builds the partition at 4
@@ -96,20 +117,24 @@ and 8 in-flight entries and plays the same-bin run, and `make part-place`, `make
 top-place`, `make part-timing` and `make top-timing` lay out and time each level
 through placement.
 
-`make signoff` builds both levels from the RTL to GDS, electrical ECOs included
-(`part-eco`, `top-eco`), writes the partition's views for the top, runs `signoff` on
-both levels, and then the project's own checks on the final data: the clock figures of
-each level (`part-clock`, `top-clock`), flat timing across both levels (`flat-timing`),
-IR drop summed per rail and grid current (`power-check`), the TopMetal2 spacing rule
-(`tm2-check`), the kit's antenna deck in its stricter form on the assembled GDS
-(`antenna-strict`), a shift through every scan chain (`scan-check`) and the four-state
-reset check (`xcheck`), and last writes the hand-off views (`make views`, below). It
-prints each step's wall time. From an empty build it took 88 minutes here with the
-flows on 8 threads (runs/release_1_1.rst), and it runs outside CI. Every step runs, and the
-target fails if any of them fails. `SIGNOFF_ARGS=--record` records the run's figures in
-runs/signoff.csv for sign-off's record check.
+`make signoff` builds release 1.1's databases of both levels from the RTL to GDS,
+electrical ECOs included (`part-eco`, `top-eco`), synthesizes the patched RTL
+(`part-gain-synth`), runs the gain-set ECO on the routed partition (`part-gain-eco`),
+writes its views and the top's assembled GDS on them (`part-gain-abstract`, `top-gain`),
+runs `signoff` on both ECO configurations, and then the project's own checks on the
+ECO's data: the clock figures of each level (`part-gain-clock`, `top-gain-clock`), flat
+timing across both levels (`gain-flat-timing`), IR drop summed per rail and grid current
+(`gain-power-check`), the TopMetal2 spacing rule (`gain-tm2-check`), the kit's antenna
+deck in its stricter form on the assembled GDS (`gain-antenna-strict`), a shift through
+every scan chain (`gain-scan-check`) and the four-state reset check (`gain-xcheck`), and
+last writes the hand-off views to build/views_gain (`gain-views`). It prints each step's
+wall time. From an empty build it took 111 minutes here with the flows on 8 threads
+(runs/release_1_2.rst), and it runs outside CI. Every step runs, and the target fails if
+any of them fails. `SIGNOFF_ARGS=--record` records the run's figures in runs/signoff.csv
+for sign-off's record check. `make signoff-1.1` runs release 1.1's sign-off and checks in
+the same way, on its own databases.
 
-`make views` writes the hand-off views to build/views/ from the final data: the GDS of
+`make views` writes release 1.1's hand-off views to build/views/ from its final data: the GDS of
 the partition, of the top with empty partition cells and of the assembled block, the
 LEF of both, Liberty of both at the slow, typical and fast corners, both netlists, both
 levels' SPEF at each corner, stand-alone SDC of both levels for every mode, and the flat
@@ -125,6 +150,8 @@ timing and tap-arrival reports. doc/integration.rst names each file.
 | `constraints/` | SDC per level and mode, and the flows' own SDC |
 | `flow/` | ORFS configurations and hooks of both levels |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
+| `eco/` | the release 1.2 ECO: RTL and test patches, the layout script and its make rules |
+| `designs/` | the partition's design description, and those of the ECO on the patched RTL |
 | `doc/` | specification, interface, integration notes, verification, design review and release notes |
 | `runs/` | the run table, run records and layout pictures |
 | `tests/` | the project's own checks |
@@ -136,6 +163,4 @@ timing and tap-arrival reports. doc/integration.rst names each file.
   port strip of T12 too (runs/closure.rst).
 - The top's `antenna` check does not cover wires that end on a partition's gates, since
   the partition's abstract has no antenna figures. A diode stands beside every such pin,
-  and the stricter deck on the assembled GDS marks nothing in T16.
-- Review finding R15 (one gain set instead of two in each partition) was accepted and not
-  done before the RTL froze; doc/design_review.rst gives the cost.
+  and the stricter deck on the assembled GDS marks nothing in T17.
