@@ -10,14 +10,11 @@ include flow/ssc_part/rules.mk
 include flow/ssc_top/rules.mk
 include tests/rules.mk
 include flow/views/rules.mk
-include eco/gain/sources.mk
-include eco/gain/layout.mk
-include eco/gain/checks.mk
 
 STDCELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-BENCH_RUNS = workload samebin gaps config steps scale reset testmode classes bist bistfault
+BENCH_RUNS = workload samebin gaps config steps scale reset testmode classes bist bistfault bistalias
 
-.PHONY: all vectors model-test bench entries floorplan-check early ci signoff signoff-1.1 clean
+.PHONY: all vectors model-test bench entries floorplan-check early ci signoff clean
 
 all: part-place top-place
 
@@ -36,8 +33,9 @@ bench:
 	  -Mdir build/bench/obj -o ssc_tb tb/ssc_tb.sv tb/sram_2048x64_model.v rtl/*.sv \
 	  $(STDCELL_VERILOG)/sg13g2_udp.v $(STDCELL_VERILOG)/sg13g2_stdcell.v > build/bench/build.log 2>&1
 	status=0; for run in $(BENCH_RUNS); do \
-	  extra=$$([ $$run = bistfault ] && echo +sram_stuck); \
-	  build/bench/obj/ssc_tb +test=$$run $$extra +period_ns=11.76 > build/bench/$$run.log 2>&1; \
+	  case $$run in bistfault) test=bistfault; extra=+sram_stuck;; bistalias) test=bistfault; extra=+sram_alias;; \
+	    *) test=$$run; extra=;; esac; \
+	  build/bench/obj/ssc_tb +test=$$test $$extra +period_ns=11.76 > build/bench/$$run.log 2>&1; \
 	  verdict=$$(grep -v '^- ' build/bench/$$run.log | tail -n 1); \
 	  echo "$$run: $$verdict"; [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
@@ -48,23 +46,16 @@ entries:
 clean:
 	rm -rf build/*
 
-# Release 1.2: release 1.1's databases of both levels, the gain-set ECO on the partition,
-# the top on the new partition views, sign-off of both ECO configurations and the
-# project's own checks on the ECO's data (eco/gain/checks.mk). Every step runs, and the
-# target fails if any of them failed. After a change that moves the main figures,
-# SIGNOFF_ARGS=--record writes them to runs/signoff.csv, which sign-off's record check
-# compares later runs against.
+# Both levels from the RTL to GDS, sign-off of both and the project's own checks. Every
+# step runs, and the target fails if any of them failed. After a change that moves the
+# main figures, SIGNOFF_ARGS=--record writes them to runs/signoff.csv, which sign-off's
+# record check compares later runs against.
 SIGNOFF_ARGS ?=
-
-signoff:
-	$(MAKE) --no-print-directory gain-signoff
-
-# Release 1.1's own sign-off and checks on its databases, as they were released
-SIGNOFF_11_STEPS = part-signoff part-clock top-signoff top-clock top-picture flat-timing power-check \
+SIGNOFF_STEPS = part-signoff part-clock top-signoff top-clock top-picture flat-timing power-check \
   tm2-check antenna-strict scan-check xcheck views
 
-signoff-1.1:
-	status=0; for step in $(SIGNOFF_11_STEPS); do \
+signoff:
+	status=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step FAILED"; }; \
 	  echo "== $$step took $$(( $$(date +%s) - start )) s"; \
@@ -85,8 +76,5 @@ early: part-place top-synth
 ci: model-test
 	signoff run signoff/ssc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ssc_top
 	signoff run signoff/ssc_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ssc_part
-	$(MAKE) gain-sources
-	signoff run signoff/ssc_top_gain_eco.toml --only lock,design,bench --out build/signoff/ci_ssc_top_gain_eco
-	signoff run signoff/ssc_part_gain_eco.toml --only lock,design,bench --out build/signoff/ci_ssc_part_gain_eco
 	$(MAKE) floorplan-check
 	$(MAKE) early TOP_PART_VIEWS=placed

@@ -56,7 +56,8 @@
    "+test=classes",
    "+test=testmode",
    "+test=bist",
-   "+test=bistfault +sram_stuck"
+   "+test=bistfault +sram_stuck",
+   "+test=bistfault +sram_alias"
   ]
  },
  "spec": "doc/spec.rst",

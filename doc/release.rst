@@ -2,6 +2,33 @@
 Mousebird-SSC releases
 ==============================
 
+Rebuilding a release
+====================
+
+Every release is rebuilt from its own commit, in a fresh clone with an empty build
+folder, by ``make signoff``. Files that a release names and that main no longer holds
+(the ECO of release 1.2 under ``eco/gain`` and its configurations) are in that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit to check out
+     - Clean run, at commit
+   * - 1.2
+     - 8999c23
+     - S10 and T17, at e0ad78b
+   * - 1.1
+     - a307ad2
+     - S9 and T16, at f2307b7
+   * - 1.0
+     - 86d9e43
+     - S7 and T13, at 58951e2
+
+Since 1.2 the RTL and bench on main hold release 1.2's function: ``eco/gain/rtl.patch``
+and ``eco/gain/tests.patch`` were applied to ``rtl/`` and ``tb/`` byte for byte, and the
+ECO's script and configurations left main.
+
 Release 1.2
 ===========
 

@@ -1,80 +1,0 @@
-{
- "top": "ssc_part",
- "files": [
-  "build/gain/rtl/ssc_clock_gate.sv",
-  "build/gain/rtl/ssc_sram_2048x64.sv",
-  "build/gain/rtl/ssc_deal_in.sv",
-  "build/gain/rtl/ssc_sweep_store.sv",
-  "build/gain/rtl/ssc_interp.sv",
-  "build/gain/rtl/ssc_classify.sv",
-  "build/gain/rtl/ssc_hist_ctrl.sv",
-  "build/gain/rtl/ssc_inflight.sv",
-  "build/gain/rtl/ssc_filter.sv",
-  "build/gain/rtl/ssc_bist_port.sv",
-  "build/gain/rtl/ssc_part.sv"
- ],
- "inc": [],
- "clocks": [
-  {
-   "port": "clk",
-   "period_ns": 11.76,
-   "target_ns": 11.76
-  }
- ],
- "reset": {
-  "port": "rst_n",
-  "active": "low",
-  "sync": false
- },
- "bench": {
-  "top": "ssc_tb",
-  "files": [
-   "build/gain/rtl/ssc_bearing_map.sv",
-   "build/gain/rtl/ssc_deal.sv",
-   "build/gain/rtl/ssc_input_stage.sv",
-   "build/gain/rtl/ssc_mbist_ctrl.sv",
-   "build/gain/rtl/ssc_merge.sv",
-   "build/gain/rtl/ssc_reset_sync.sv",
-   "build/gain/rtl/ssc_top.sv",
-   "tb/ssc_tb.sv"
-  ],
-  "inc": [],
-  "data": [
-   "tb/vectors"
-  ],
-  "seconds": 10,
-  "timescale": "1ns/1ps",
-  "instance": "dut.u_part0",
-  "plusargs": [
-   "+test=workload",
-   "+test=samebin",
-   "+test=gaps",
-   "+test=config",
-   "+test=steps",
-   "+test=scale",
-   "+test=reset",
-   "+test=classes",
-   "+test=testmode",
-   "+test=bist",
-   "+test=bistfault +sram_stuck",
-   "+test=bistfault +sram_alias"
-  ]
- },
- "spec": "doc/spec.rst",
- "model": "model/ssc_model.py",
- "macros": [
-  "RM_IHPSG13_1P_2048x64_c2_bm_bist"
- ],
- "platform": "ihp-sg13g2",
- "flow": {
-  "config": "flow/ssc_part/config.mk",
-  "sdc": [
-   "constraints/ssc_part/func.sdc"
-  ]
- },
- "goal": null,
- "lineage": {
-  "kind": "own",
-  "documents": []
- }
-}

@@ -11,11 +11,13 @@ history with an attack-decay filter whose gains follow the class. The history of
 
 ![The assembled block: four partitions with their SRAMs, the spine of top logic, the clock tree in red and the pins on the south edge](runs/ssc_top_routed.png)
 
-The RTL is frozen (commit 53e0d77), and with it the outline and the south edge's pin
+The RTL was frozen at commit 53e0d77, and with it the outline and the south edge's pin
 order, both recorded in doc/spec.rst. The die is 3,751.68 by 2,930.34 um
-(10,993,698 um2), and each partition 1,777.92 by 1,413.72 um. Release 1.2 changes the
-partition by an ECO on release 1.1's layout: a patch of the RTL in `eco/gain`, applied to
-a copy, and a script on the routed database (below).
+(10,993,698 um2), and each partition 1,777.92 by 1,413.72 um. Every RTL change since then
+names its reason (a report, a review finding or a failing test) in its commit. The RTL on
+main holds release 1.2's function (one gain set per partition), which release 1.2 built
+as an ECO on release 1.1's layout. The figures below are release 1.2's, from its own
+commit.
 
 Every figure below comes from one clean `make signoff` run on an empty build folder at
 commit e0ad78b: run S10 for the partition and T17 for the top (runs/release_1_2.rst),
@@ -77,21 +79,18 @@ at each corner. runs/signoff.csv holds the run's figures of both levels.
 
 Release 1.2 is commit e0ad78b, whose clean run S10 and T17 gave every figure above. Each
 partition keeps one gain set where release 1.1 kept two (review finding R15; the
-specification's Gains section shows why the second set served no function). The RTL and
-scripts of release 1.1 (commit f2307b7) are unchanged, and `make` rebuilds its databases.
-The RTL change is `eco/gain/rtl.patch`, which make applies to a copy under build/gain,
-and `eco/gain/part_eco.tcl` applies it to release 1.1's routed partition: it removes the
-second set, its clock gate, the set toggle and its copies (326 cells with the logic that
-only they fed), resynthesizes the cone that they fed, places the new cells where the old
-cone stood, restitches the scan chains and routes the changed nets. The partition's
-ports, pins, pin order, outline and the placement of every other cell are unchanged.
-The top's database is release 1.1's; it takes the new partition views, and its assembled
-GDS is made again. `signoff run --release` on the run's data passed at both levels (`SIGNOFF PASS ssc_part_gain_eco`, 31 passed, and `SIGNOFF PASS ssc_top_gain_eco`, 32 passed). doc/release.rst gives every release.
+specification's Gains section shows why the second set served no function). It was
+built as an ECO on release 1.1's routed partition, with the RTL change as a patch that
+make applied to a copy. That patch and its bench patch are now part of `rtl/` and `tb/`,
+so the ECO and its sign-off configurations are gone from main. Each release is rebuilt
+from its own commit, in a fresh clone with an empty build folder:
 
-Release 1.1 is rebuilt on this commit by `make signoff-1.1`, which runs its sign-off
-configurations `signoff/ssc_part.toml` and `signoff/ssc_top.toml` and its own checks on
-its databases, or from its own commit f2307b7. `make signoff` does not run them, and
-`make signoff-1.1` was not run for release 1.2.
+| Release | Commit | Rebuild |
+| --- | --- | --- |
+| 1.2 | 8999c23 (clean run at e0ad78b) | `git checkout 8999c23 && make signoff` (release 1.1's databases, the ECO and both ECO sign-offs) |
+| 1.1 | a307ad2 (clean run at f2307b7) | `git checkout a307ad2 && make signoff` |
+
+doc/release.rst gives every release.
 
 ## Using the repository
 
@@ -105,8 +104,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's own tests and the occupancy search, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, `--only lock,design,bench` of both
-ECO configurations on the patched RTL (`make gain-sources` writes it), the partition
+lock,design,bench,coverage,mutants` at both levels, the partition
 flow through placement with the floorplan and scan check (which must also fail on the
 unstitched floorplan database), and `signoff run --early` on the placed partition and
 the top's synthesized netlist.
@@ -117,24 +115,18 @@ and 8 in-flight entries and plays the same-bin run, and `make part-place`, `make
 top-place`, `make part-timing` and `make top-timing` lay out and time each level
 through placement.
 
-`make signoff` builds release 1.1's databases of both levels from the RTL to GDS,
-electrical ECOs included (`part-eco`, `top-eco`), synthesizes the patched RTL
-(`part-gain-synth`), runs the gain-set ECO on the routed partition (`part-gain-eco`),
-writes its views and the top's assembled GDS on them (`part-gain-abstract`, `top-gain`),
-runs `signoff` on both ECO configurations, and then the project's own checks on the
-ECO's data: the clock figures of each level (`part-gain-clock`, `top-gain-clock`), flat
-timing across both levels (`gain-flat-timing`), IR drop summed per rail and grid current
-(`gain-power-check`), the TopMetal2 spacing rule (`gain-tm2-check`), the kit's antenna
-deck in its stricter form on the assembled GDS (`gain-antenna-strict`), a shift through
-every scan chain (`gain-scan-check`) and the four-state reset check (`gain-xcheck`), and
-last writes the hand-off views to build/views_gain (`gain-views`). It prints each step's
-wall time. From an empty build it took 111 minutes here with the flows on 8 threads
-(runs/release_1_2.rst), and it runs outside CI. Every step runs, and the target fails if
-any of them fails. `SIGNOFF_ARGS=--record` records the run's figures in runs/signoff.csv
-for sign-off's record check. `make signoff-1.1` runs release 1.1's sign-off and checks in
-the same way, on its own databases.
+`make signoff` builds both levels from the RTL to GDS, electrical ECOs included
+(`part-eco`, `top-eco`), runs `signoff` on both configurations and then the project's
+own checks: the clock figures of each level (`part-clock`, `top-clock`), flat timing
+across both levels (`flat-timing`), IR drop summed per rail and grid current
+(`power-check`), the TopMetal2 spacing rule (`tm2-check`), the kit's antenna deck in its
+stricter form on the assembled GDS (`antenna-strict`), a shift through every scan chain
+(`scan-check`) and the four-state reset check (`xcheck`), and last writes the hand-off
+views to build/views (`views`). It prints each step's wall time and runs outside CI.
+Every step runs, and the target fails if any of them fails. `SIGNOFF_ARGS=--record`
+records the run's figures in runs/signoff.csv for sign-off's record check.
 
-`make views` writes release 1.1's hand-off views to build/views/ from its final data: the GDS of
+`make views` writes the hand-off views to build/views/ from its final data: the GDS of
 the partition, of the top with empty partition cells and of the assembled block, the
 LEF of both, Liberty of both at the slow, typical and fast corners, both netlists, both
 levels' SPEF at each corner, stand-alone SDC of both levels for every mode, and the flat
@@ -150,8 +142,7 @@ timing and tap-arrival reports. doc/integration.rst names each file.
 | `constraints/` | SDC per level and mode, and the flows' own SDC |
 | `flow/` | ORFS configurations and hooks of both levels |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `eco/` | the release 1.2 ECO: RTL and test patches, the layout script and its make rules |
-| `designs/` | the partition's design description, and those of the ECO on the patched RTL |
+| `designs/` | the partition's design description |
 | `doc/` | specification, interface, integration notes, verification, design review and release notes |
 | `runs/` | the run table, run records and layout pictures |
 | `tests/` | the project's own checks |
