@@ -5,6 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR ?= /tmp
 
+include flow/common/grade.mk
 include flow/common/eco.mk
 include flow/ssc_part/rules.mk
 include flow/ssc_top/rules.mk
@@ -14,7 +15,8 @@ include flow/views/rules.mk
 STDCELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_RUNS = workload samebin gaps config steps scale reset testmode classes bist bistfault bistalias
 
-.PHONY: all vectors model-test bench entries floorplan-check early ci signoff clean
+.PHONY: all vectors model-test bench entries floorplan-check early ci signoff part-signoff-85 \
+  top-signoff-85 flat-timing-85 clean
 
 all: part-place top-place
 
@@ -51,8 +53,8 @@ clean:
 # main figures, SIGNOFF_ARGS=--record writes them to runs/signoff.csv, which sign-off's
 # record check compares later runs against.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = part-signoff part-clock top-signoff top-clock top-picture flat-timing power-check \
-  tm2-check antenna-strict scan-check xcheck views
+SIGNOFF_STEPS = part-signoff part-signoff-85 part-clock top-signoff top-signoff-85 top-clock \
+  top-picture flat-timing flat-timing-85 power-check tm2-check antenna-strict scan-check xcheck views
 
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do \
@@ -60,6 +62,17 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step FAILED"; }; \
 	  echo "== $$step took $$(( $$(date +%s) - start )) s"; \
 	done; exit $$status
+
+# The 85 MHz bin: the same databases and GDS, judged by the specification's configurations
+# with the 85 MHz constraints. These steps build nothing.
+part-signoff-85:
+	signoff run signoff/ssc_part.toml --out build/signoff/ssc_part -j 6 $(SIGNOFF_ARGS)
+
+top-signoff-85:
+	signoff run signoff/ssc_top.toml --out build/signoff/ssc_top -j 6 $(SIGNOFF_ARGS)
+
+flat-timing-85:
+	$(MAKE) --no-print-directory flat-timing GRADE=85mhz CHECKS_BUILD=$(CHECKS_BUILD)/85mhz
 
 # own floorplan and scan check of the placed partition; the floorplan database, which
 # has no chains yet, must fail it
@@ -69,12 +82,14 @@ floorplan-check: part-place
 
 # constraints and taps of both levels before routing
 early: part-place top-synth
-	signoff run signoff/ssc_part.toml --early $(PART_RESULTS)/3_place.odb --out build/signoff/early_ssc_part
-	signoff run signoff/ssc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_ssc_top
+	signoff run signoff/ssc_part_100mhz.toml --early $(PART_RESULTS)/3_place.odb --out build/signoff/early_ssc_part_100mhz
+	signoff run signoff/ssc_top_100mhz.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_ssc_top_100mhz
 
 # the test command of the README
 ci: model-test
-	signoff run signoff/ssc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ssc_top
-	signoff run signoff/ssc_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ssc_part
+	signoff run signoff/ssc_top_100mhz.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ssc_top_100mhz
+	signoff run signoff/ssc_part_100mhz.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ssc_part_100mhz
+	signoff run signoff/ssc_top.toml --only lock,design,bench --out build/signoff/ci_ssc_top
+	signoff run signoff/ssc_part.toml --only lock,design,bench --out build/signoff/ci_ssc_part
 	$(MAKE) floorplan-check
 	$(MAKE) early TOP_PART_VIEWS=placed

@@ -1,6 +1,8 @@
 include = "signoff/ssc_part.limits.toml"
 design = "designs/ssc_part.json"
 
+# The 85 MHz bin: the layout of the 100 MHz grade, judged at the specification's period.
+
 # four 2048x64 banks and 2.5 mm2 of die: the decks and the power run take long
 patience = 3
 
@@ -16,14 +18,17 @@ model = ["tb/sram_2048x64_model.v"]
 [[mode]]
 name = "func"
 sdc = ["constraints/ssc_part/func.sdc"]
+vars = { GRADE = "85mhz" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/ssc_part/bist.sdc"]
+vars = { GRADE = "85mhz" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ssc_part/shift.sdc"]
+vars = { GRADE = "85mhz" }
 
 # partition budgets: the top drives and captures every partition pin from
 # registers about 2 ns of buffered wire away

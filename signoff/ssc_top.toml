@@ -2,6 +2,8 @@ include = "signoff/ssc_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The 85 MHz bin: the layout of the 100 MHz grade, judged at the specification's period.
+
 [files]
 synth = "build/ssc_top/results/ihp-sg13g2/ssc_top/base/1_2_yosys.v"
 odb = "build/ssc_top/results/ihp-sg13g2/ssc_top/eco/6_final.odb"
@@ -16,18 +18,22 @@ name = "ssc_part"
 lef = "build/ssc_part/abstract/ssc_part.lef"
 gds = "build/ssc_part/results/ihp-sg13g2/ssc_part/eco/6_final.gds"
 lib = { slow = "build/ssc_part/abstract/ssc_part_slow.lib", typical = "build/ssc_part/abstract/ssc_part_typ.lib", fast = "build/ssc_part/abstract/ssc_part_fast.lib" }
+report = "build/signoff/ssc_part/report.json"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/ssc_top/func.sdc"]
+vars = { GRADE = "85mhz" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/ssc_top/bist.sdc"]
+vars = { GRADE = "85mhz" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ssc_top/shift.sdc"]
+vars = { GRADE = "85mhz" }
 
 [[crossing]]
 scheme = "reset"

@@ -7,27 +7,27 @@ SIGNOFF_OUT ?= $(CHECKS_REPO)/build/signoff
 # four-state reset check, on the RTL and then on the final netlists of both levels.
 # XCHECK_RTL lists RTL sources to take in place of rtl/*.sv.
 XCHECK_RTL ?=
-XCHECK_NETLISTS ?= $(SIGNOFF_OUT)/ssc_top/layout/final.v \
-  $(SIGNOFF_OUT)/ssc_part/layout/final.v
+XCHECK_NETLISTS ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF_NAME)/layout/final.v \
+  $(SIGNOFF_OUT)/$(PART_SIGNOFF_NAME)/layout/final.v
 
 # scan shift through every chain of the final netlists
-SCAN_TOP_NETLIST ?= $(SIGNOFF_OUT)/ssc_top/layout/final.v
-SCAN_PART_NETLIST ?= $(SIGNOFF_OUT)/ssc_part/layout/final.v
+SCAN_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF_NAME)/layout/final.v
+SCAN_PART_NETLIST ?= $(SIGNOFF_OUT)/$(PART_SIGNOFF_NAME)/layout/final.v
 SCAN_TOP_CHAINS ?= $(CHECKS_REPO)/build/ssc_top/reports/ihp-sg13g2/ssc_top/base/scan_chains.txt
 SCAN_PART_CHAINS ?= $(CHECKS_REPO)/build/ssc_part/reports/ihp-sg13g2/ssc_part/base/scan_chains.txt
 
 # flat timing of both levels with extracted parasitics; the reports give signoff's own
 # clock figures of each level for comparison (set them empty to leave them out)
-FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/ssc_top/layout/final.v
-FLAT_PART_NETLIST ?= $(SIGNOFF_OUT)/ssc_part/layout/final.v
-FLAT_TOP_PARASITICS ?= $(SIGNOFF_OUT)/ssc_top/parasitics
-FLAT_PART_PARASITICS ?= $(SIGNOFF_OUT)/ssc_part/parasitics
-FLAT_TOP_REPORT ?= $(SIGNOFF_OUT)/ssc_top/report.json
-FLAT_PART_REPORT ?= $(SIGNOFF_OUT)/ssc_part/report.json
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF_NAME)/layout/final.v
+FLAT_PART_NETLIST ?= $(SIGNOFF_OUT)/$(PART_SIGNOFF_NAME)/layout/final.v
+FLAT_TOP_PARASITICS ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF_NAME)/parasitics
+FLAT_PART_PARASITICS ?= $(SIGNOFF_OUT)/$(PART_SIGNOFF_NAME)/parasitics
+FLAT_TOP_REPORT ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF_NAME)/report.json
+FLAT_PART_REPORT ?= $(SIGNOFF_OUT)/$(PART_SIGNOFF_NAME)/report.json
 
 # IR drop per rail over both levels, and grid current, from sign-off's ir results
-POWER_TOP ?= $(SIGNOFF_OUT)/ssc_top
-POWER_PART ?= $(SIGNOFF_OUT)/ssc_part
+POWER_TOP ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF_NAME)
+POWER_PART ?= $(SIGNOFF_OUT)/$(PART_SIGNOFF_NAME)
 
 # TopMetal2 spacing of wide lines, on the top's GDS with the partitions in it
 TM2_GDS ?= $(CHECKS_REPO)/build/ssc_top/results/ihp-sg13g2/ssc_top/eco/6_final.gds

@@ -20,8 +20,8 @@ set_load 0.025 [all_outputs]
 # of a pin keeps about half the cycle.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_budget 6.0
-set output_budget 6.5
+set input_budget $part_input_budget
+set output_budget $part_output_budget
 
 # deal
 set_input_delay {*}$outside -max $input_budget [get_ports {dl_valid dl_type dl_data[*]}]

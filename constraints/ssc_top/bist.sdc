@@ -1,6 +1,7 @@
 # ssc_top constraints, memory BIST
 
-set period 11.76
+# period of the grade in GRADE (constraints/grades)
+source constraints/grades/$::env(GRADE).tcl
 
 # The March test runs at the functional clock with the BIST port selected and scan off.
 set_case_analysis 0 [get_ports scan_en]

@@ -3,13 +3,15 @@
 # Every mode is timed at the functional period with scan_en, test_mode and bist_mode left
 # free, so repair covers the shift and BIST paths too. Sign-off reads func.sdc, bist.sdc
 # and shift.sdc.
-set period 11.76
+# period of the grade in GRADE (constraints/grades)
+source constraints/grades/$::env(GRADE).tcl
 
 set reset_asynchronous 0
 source constraints/ssc_top/top.sdc
 
 # scan_en switches only in test, where the clock runs at 50 ns. Four functional cycles
-# (47 ns) stand in for that period, and hold stays checked at the launch edge.
+# (40 ns at 100 MHz, 47 ns at 85 MHz) stand in for that period, and hold stays checked
+# at the launch edge.
 set_multicycle_path 4 -setup -from [get_ports scan_en]
 set_multicycle_path 3 -hold -from [get_ports scan_en]
 

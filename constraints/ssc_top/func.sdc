@@ -1,6 +1,7 @@
 # ssc_top constraints, functional mode
 
-set period 11.76
+# period of the grade in GRADE (constraints/grades)
+source constraints/grades/$::env(GRADE).tcl
 
 # Functional operation never shifts, never bypasses the reset synchronizer and keeps BIST off.
 set_case_analysis 0 [get_ports scan_en]

@@ -1,5 +1,7 @@
 # ssc_top constraints, scan shift
 
+# port budgets of the grade in GRADE (constraints/grades), at the shift clock's period
+source constraints/grades/$::env(GRADE).tcl
 set period 50.0
 
 # Shift holds scan_en and test_mode high, so the reset pin reaches every register

@@ -4,13 +4,16 @@
 # far end of the column comes 0.3 ns late. A late branch is moved by its input pin onto
 # an earlier net of the same tree, never past a clock gate, and buffers in front of that
 # pin then take up whatever it gained too much. An early branch gets buffers only. The banks
-# are handled the same way, against a target 0.4 ns ahead of the registers, because they
-# need 1.05 ns of input hold at the slow corner. Arrivals are the worst over the loaded
-# corners, which is the slow one.
+# are handled the same way, against a target 0.7 ns ahead of the registers. At 10 ns the
+# read (9.49 ns to A_DOUT with the late derate, 0.33 ns of capture setup, 0.35 ns of
+# uncertainty) needs 0.16 ns of advance, and the OCV on the bank's clock path, which
+# leaves the register tree at the clock port, takes about 0.2 ns more. The advance also
+# takes that much off the banks' 1.05 ns input hold. Arrivals are the worst over the
+# loaded corners, which is the slow one.
 set ::balance_tolerance 0.06
 set ::balance_buffer sg13g2_buf_4
 set ::balance_fanout 8
-set advance_target 0.40
+set advance_target 0.70
 
 proc tree_arrival {name} {
   get_property [get_pins $name] arrival_max_rise

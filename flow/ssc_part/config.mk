@@ -21,7 +21,8 @@ export SYNTH_HDL_FRONTEND = slang
 # read it again under a name of its own, because ORFS unsets SDC_FILE after synthesis.
 export SDC_FILE = $(PART_ROOT)/constraints/ssc_part/flow.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
-export ABC_CLOCK_PERIOD_IN_PS = 11760
+include $(PART_COMMON)/grade.mk
+export ABC_CLOCK_PERIOD_IN_PS = $(GRADE_PERIOD_PS)
 
 # SRAM views, read in place from the kit
 SRAM = RM_IHPSG13_1P_2048x64_c2_bm_bist

@@ -92,10 +92,10 @@ part-abstract-final: part-eco
 	  > $(PART_FINAL_VIEWS)/ssc_part.lef
 
 # sign-off of the routed block, then the clock figures on its extracted parasitics
-PART_SIGNOFF_OUT = $(PART_REPO)/build/signoff/ssc_part
+PART_SIGNOFF_OUT = $(PART_REPO)/build/signoff/$(PART_SIGNOFF_NAME)
 
 part-signoff: part-eco
-	cd $(PART_REPO) && signoff run signoff/ssc_part.toml --out $(PART_SIGNOFF_OUT) -j 6 $(SIGNOFF_ARGS)
+	cd $(PART_REPO) && signoff run signoff/$(PART_SIGNOFF_NAME).toml --out $(PART_SIGNOFF_OUT) -j 6 $(SIGNOFF_ARGS)
 
 PART_CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 PART_SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

@@ -21,7 +21,8 @@ export SYNTH_HDL_FRONTEND = slang
 # FLOW_SDC_FILE, because ORFS no longer exports SDC_FILE there.
 export SDC_FILE = $(TOP_ROOT)/constraints/ssc_top/flow.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
-export ABC_CLOCK_PERIOD_IN_PS = 11760
+include $(TOP_COMMON)/grade.mk
+export ABC_CLOCK_PERIOD_IN_PS = $(GRADE_PERIOD_PS)
 
 # Partition abstract: LEF and one Liberty view per corner, each written in a session of
 # its own from the routed partition (rules.mk, part-abstract-final).

@@ -111,7 +111,7 @@ top-picture: top-eco
 # sign-off of the routed top; it reads the partition's own sign-off report for the
 # blocks that it leaves black
 top-signoff: top-eco
-	cd $(TOP_REPO) && signoff run signoff/ssc_top.toml --out $(TOP_REPO)/build/signoff/ssc_top -j 6 $(SIGNOFF_ARGS)
+	cd $(TOP_REPO) && signoff run signoff/$(TOP_SIGNOFF_NAME).toml --out $(TOP_REPO)/build/signoff/$(TOP_SIGNOFF_NAME) -j 6 $(SIGNOFF_ARGS)
 
 # The top's own clock figures on its extracted parasitics: its registers against their
 # 0.4 ns share of the skew (doc/spec.rst, Clocking), insertion and hold buffers. The flat
@@ -120,7 +120,7 @@ TOP_CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 TOP_CLOCK_LIBS_slow = $(TOP_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(PART_VIEWS)/ssc_part_slow.lib
 TOP_CLOCK_LIBS_fast = $(TOP_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(PART_VIEWS)/ssc_part_fast.lib
 TOP_CLOCK_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
-TOP_CLOCK_SPEF_DIR ?= $(TOP_REPO)/build/signoff/ssc_top/parasitics
+TOP_CLOCK_SPEF_DIR ?= $(TOP_REPO)/build/signoff/$(TOP_SIGNOFF_NAME)/parasitics
 TOP_CLOCK_SPEF_slow = $(TOP_CLOCK_SPEF_DIR)/slow_1p08V_125C.spef
 TOP_CLOCK_SPEF_fast = $(TOP_CLOCK_SPEF_DIR)/fast_1p32V_m40C.spef
 TOP_CLOCK_OUT ?= $(TOP_REPO)/build/ssc_top/clock

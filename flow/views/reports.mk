@@ -5,10 +5,10 @@ VIEWS_DIR ?= build/views
 
 # sign-off's final netlists and extraction of both levels
 VIEWS_FLAT_SIGNOFF ?= $(VIEWS_REPORTS_REPO)/build/signoff
-VIEWS_FLAT_TOP_NETLIST ?= $(VIEWS_FLAT_SIGNOFF)/ssc_top/layout/final.v
-VIEWS_FLAT_PART_NETLIST ?= $(VIEWS_FLAT_SIGNOFF)/ssc_part/layout/final.v
-VIEWS_FLAT_TOP_PARASITICS ?= $(VIEWS_FLAT_SIGNOFF)/ssc_top/parasitics
-VIEWS_FLAT_PART_PARASITICS ?= $(VIEWS_FLAT_SIGNOFF)/ssc_part/parasitics
+VIEWS_FLAT_TOP_NETLIST ?= $(VIEWS_FLAT_SIGNOFF)/$(TOP_SIGNOFF_NAME)/layout/final.v
+VIEWS_FLAT_PART_NETLIST ?= $(VIEWS_FLAT_SIGNOFF)/$(PART_SIGNOFF_NAME)/layout/final.v
+VIEWS_FLAT_TOP_PARASITICS ?= $(VIEWS_FLAT_SIGNOFF)/$(TOP_SIGNOFF_NAME)/parasitics
+VIEWS_FLAT_PART_PARASITICS ?= $(VIEWS_FLAT_SIGNOFF)/$(PART_SIGNOFF_NAME)/parasitics
 VIEWS_FLAT_CONSTRAINTS ?= $(VIEWS_REPORTS_REPO)/constraints/ssc_top
 VIEWS_FLAT_PARTITION_SDC ?= $(VIEWS_REPORTS_REPO)/constraints/ssc_part/partition.sdc
 

@@ -21,10 +21,10 @@ VIEWS_TOP_GDS ?= $(VIEWS_TOP_FINAL)/6_final.gds
 VIEWS_TOP_ODB ?= $(VIEWS_TOP_FINAL)/6_final.odb
 VIEWS_PART_ABSTRACT ?= $(VIEWS_REPO)/build/ssc_part/abstract
 VIEWS_SIGNOFF ?= $(VIEWS_REPO)/build/signoff
-VIEWS_PART_NETLIST ?= $(VIEWS_SIGNOFF)/ssc_part/layout/final.v
-VIEWS_TOP_NETLIST ?= $(VIEWS_SIGNOFF)/ssc_top/layout/final.v
-VIEWS_PART_PARASITICS ?= $(VIEWS_SIGNOFF)/ssc_part/parasitics
-VIEWS_TOP_PARASITICS ?= $(VIEWS_SIGNOFF)/ssc_top/parasitics
+VIEWS_PART_NETLIST ?= $(VIEWS_SIGNOFF)/$(PART_SIGNOFF_NAME)/layout/final.v
+VIEWS_TOP_NETLIST ?= $(VIEWS_SIGNOFF)/$(TOP_SIGNOFF_NAME)/layout/final.v
+VIEWS_PART_PARASITICS ?= $(VIEWS_SIGNOFF)/$(PART_SIGNOFF_NAME)/parasitics
+VIEWS_TOP_PARASITICS ?= $(VIEWS_SIGNOFF)/$(TOP_SIGNOFF_NAME)/parasitics
 # relative to the repository, where the mode files find what they source
 VIEWS_CONSTRAINTS ?= constraints
 

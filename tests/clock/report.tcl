@@ -10,7 +10,7 @@
 set insertion_limit 5.1
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
 set banks [expr {[info exists ::env(CLOCK_BANKS)] ? $::env(CLOCK_BANKS) : "u_bank0 u_bank1 u_bank2 u_bank3"}]
-set advance_window {0.25 0.55}
+set advance_window {0.55 0.85}
 set hold_area_limit_pct 10.0
 
 set misses 0
