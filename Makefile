@@ -15,8 +15,7 @@ include flow/views/rules.mk
 STDCELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_RUNS = workload samebin gaps config steps scale reset testmode classes bist bistfault bistalias
 
-.PHONY: all vectors model-test bench entries floorplan-check early ci signoff part-signoff-85 \
-  top-signoff-85 flat-timing-85 clean
+.PHONY: all vectors model-test bench entries floorplan-check early ci signoff clean
 
 all: part-place top-place
 
@@ -48,31 +47,64 @@ entries:
 clean:
 	rm -rf build/*
 
-# Both levels from the RTL to GDS, sign-off of both and the project's own checks. Every
-# step runs, and the target fails if any of them failed. After a change that moves the
-# main figures, SIGNOFF_ARGS=--record writes them to runs/signoff.csv, which sign-off's
-# record check compares later runs against.
+# Both levels from the RTL to GDS, sign-off of both grades and the project's own checks.
+# The steps run as a graph, so that the sign-off runs overlap each other and the top's
+# layout. Every step runs, whatever another one gave, and the target fails if any of them
+# failed. Each step writes its log and its verdict to build/steps. After a change that
+# moves the main figures, SIGNOFF_ARGS=--record writes them to runs/signoff.csv, which
+# sign-off's record check compares later runs against.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = part-signoff part-signoff-85 part-clock top-signoff top-signoff-85 top-clock \
-  top-picture flat-timing flat-timing-85 power-check tm2-check antenna-strict scan-check xcheck views
+SIGNOFF_JOBS ?= 3
+SIGNOFF_THREADS ?= 5
+STEPS = build/steps
+SIGNOFF_STEPS = part-layout part-views top-layout part-signoff-100 part-signoff-85 top-signoff-100 \
+  top-signoff-85 part-clock top-clock top-picture flat-timing flat-timing-85 power-check tm2-check \
+  antenna-strict scan-check xcheck views
 
 signoff:
-	status=0; for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step FAILED"; }; \
-	  echo "== $$step took $$(( $$(date +%s) - start )) s"; \
-	done; exit $$status
+	mkdir -p $(STEPS)
+	rm -f $(STEPS)/*.status
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix $(STEPS)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
+	cat $(addprefix $(STEPS)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
+	! grep -L '^PASS' $(addprefix $(STEPS)/,$(addsuffix .status,$(SIGNOFF_STEPS))) | grep .
 
-# The 85 MHz bin: the same databases and GDS, judged by the specification's configurations
-# with the 85 MHz constraints. These steps build nothing.
-part-signoff-85:
-	signoff run signoff/ssc_part.toml --out build/signoff/ssc_part -j 6 $(SIGNOFF_ARGS)
+# A step's status file is written whether it passed or not, so that the steps after it run.
+step = start=$$(date +%s); echo "== $(1) started"; \
+  if $(2) > $(STEPS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  echo "$$verdict $(1), $$(( $$(date +%s) - start )) s" | tee $(STEPS)/$(1).status
 
-top-signoff-85:
-	signoff run signoff/ssc_top.toml --out build/signoff/ssc_top -j 6 $(SIGNOFF_ARGS)
+$(STEPS)/part-layout.status:
+	$(call step,part-layout,$(MAKE) --no-print-directory part-eco)
+$(STEPS)/part-views.status: $(STEPS)/part-layout.status
+	$(call step,part-views,$(MAKE) --no-print-directory part-abstract-final)
+$(STEPS)/top-layout.status: $(STEPS)/part-views.status
+	$(call step,top-layout,$(MAKE) --no-print-directory top-eco)
+$(STEPS)/part-signoff-100.status: $(STEPS)/part-layout.status
+	$(call step,part-signoff-100,signoff run signoff/ssc_part_100mhz.toml --out build/signoff/ssc_part_100mhz -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
+$(STEPS)/part-signoff-85.status: $(STEPS)/part-layout.status
+	$(call step,part-signoff-85,signoff run signoff/ssc_part.toml --out build/signoff/ssc_part -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
+$(STEPS)/top-signoff-100.status: $(STEPS)/top-layout.status $(STEPS)/part-signoff-100.status
+	$(call step,top-signoff-100,signoff run signoff/ssc_top_100mhz.toml --out build/signoff/ssc_top_100mhz -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
+$(STEPS)/top-signoff-85.status: $(STEPS)/top-layout.status $(STEPS)/part-signoff-85.status
+	$(call step,top-signoff-85,signoff run signoff/ssc_top.toml --out build/signoff/ssc_top -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
+$(STEPS)/part-clock.status: $(STEPS)/part-signoff-100.status
+	$(call step,part-clock,$(MAKE) --no-print-directory part-clock)
+$(STEPS)/top-clock.status: $(STEPS)/top-signoff-100.status
+	$(call step,top-clock,$(MAKE) --no-print-directory top-clock)
+$(STEPS)/top-picture.status: $(STEPS)/top-layout.status
+	$(call step,top-picture,$(MAKE) --no-print-directory top-picture)
+$(STEPS)/tm2-check.status: $(STEPS)/top-layout.status
+	$(call step,tm2-check,$(MAKE) --no-print-directory tm2-check)
+$(STEPS)/antenna-strict.status: $(STEPS)/top-layout.status
+	$(call step,antenna-strict,$(MAKE) --no-print-directory antenna-strict)
+$(STEPS)/flat-timing-85.status: $(STEPS)/part-signoff-85.status $(STEPS)/top-signoff-85.status
+	$(call step,flat-timing-85,$(MAKE) --no-print-directory flat-timing GRADE=85mhz CHECKS_BUILD=$(CHECKS_BUILD)/85mhz)
 
-flat-timing-85:
-	$(MAKE) --no-print-directory flat-timing GRADE=85mhz CHECKS_BUILD=$(CHECKS_BUILD)/85mhz
+# checks on the 100 MHz sign-off's netlists, parasitics and results
+SIGNOFF_100_CHECKS = flat-timing power-check scan-check xcheck views
+$(foreach check,$(SIGNOFF_100_CHECKS),$(eval $(STEPS)/$(check).status: $(STEPS)/part-signoff-100.status $(STEPS)/top-signoff-100.status))
+$(addprefix $(STEPS)/,$(addsuffix .status,$(SIGNOFF_100_CHECKS))):
+	$(call step,$(basename $(notdir $@)),$(MAKE) --no-print-directory $(basename $(notdir $@)))
 
 # own floorplan and scan check of the placed partition; the floorplan database, which
 # has no chains yet, must fail it
