@@ -90,6 +90,11 @@ part-abstract-final: part-eco
 	done
 	awk -f $(PART_REPO)/flow/ssc_part/open_top_metal.awk $(PART_FINAL_RESULTS)/ssc_part.lef \
 	  > $(PART_FINAL_VIEWS)/ssc_part.lef
+	cd $(PART_REPO) && LATENCY_DB=$(PART_ECO_RESULTS)/6_final.odb LATENCY_SPEF=$(PART_ECO_RESULTS)/6_final.spef \
+	  LATENCY_CELL_LIB=$(PART_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  LATENCY_SRAM_LIB=$(PART_SRAM_LIB_DIR)/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib \
+	  LATENCY_OUT=$(PART_FINAL_VIEWS)/clock_latency.txt \
+	  $(PART_OPENROAD) -exit -no_splash -threads 4 flow/ssc_part/clock_latency.tcl
 
 # sign-off of the routed block, then the clock figures on its extracted parasitics
 PART_SIGNOFF_OUT = $(PART_REPO)/build/signoff/$(PART_SIGNOFF_NAME)

@@ -311,15 +311,19 @@ set view_slow [htree_view_latency slow [$partition_cell getName] $partition_pin]
 set view_fast [htree_view_latency fast [$partition_cell getName] $partition_pin]
 
 # The views fold the partition's tree into their arcs and give no mean register arrival,
-# so TOP_PART_CLOCK_LATENCY gives it at the slow corner, from flat timing, and the fast
-# one is scaled by the views' ratio.
-if {[info exists ::env(TOP_PART_CLOCK_LATENCY)] && $::env(TOP_PART_CLOCK_LATENCY) ne ""} {
-  set latency_slow $::env(TOP_PART_CLOCK_LATENCY)
-  set latency_fast [expr {$latency_slow * $view_fast / $view_slow}]
-} else {
-  set latency_slow $view_slow
-  set latency_fast $view_fast
+# so the file that the partition's views come with gives it at the slow corner, and the
+# fast one is scaled by the views' ratio.
+set latency_file $::env(TOP_PART_CLOCK_LATENCY_FILE)
+if {![file exists $latency_file]} {
+  error "clock H-tree: no partition clock latency in $latency_file"
 }
+set latency_file_channel [open $latency_file]
+set latency_slow [string trim [read $latency_file_channel]]
+close $latency_file_channel
+if {![string is double -strict $latency_slow] || $latency_slow <= 0.5} {
+  error "clock H-tree: unusable partition clock latency '$latency_slow' in $latency_file"
+}
+set latency_fast [expr {$latency_slow * $view_fast / $view_slow}]
 
 # Only the port's net, the trunk and the bar are estimated as top-metal wire. The nets of
 # the branch below the bar are typed as signals for that. The global router types every

@@ -109,14 +109,13 @@ export PRE_RESIZE_TCL = $(TOP_COMMON)/reset_tree.tcl
 # clock tree: the scripted H-tree (clock_htree.tcl) places the root, centre and tap
 # buffers and leaves only the top's own register branch to the tree builder; after the
 # tree it pads that branch to the partitions' mean register arrival. The views fold the
-# partition's own tree into their arcs, so that arrival is typed in. Flat timing of T10
-# put the partitions' registers 1.60 ns behind their taps on average at the slow corner,
-# and the extracted taps and top registers 0.10 and 0.12 ns later than the script's
-# placement estimates: 1.58 ns.
+# partition's own tree into their arcs, so that arrival is measured on the routed
+# partition when its views are written (flow/ssc_part/clock_latency.tcl) and read here.
+# On release 1.2's partition it gave 1.590 ns, where flat timing of T10 had given 1.58.
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_htree.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_PART_CLOCK_LATENCY = 1.58
+export TOP_PART_CLOCK_LATENCY_FILE = $(PART_VIEWS)/clock_latency.txt
 
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAIN_PORTS = scan_in[8] scan_out[8] scan_in[9] scan_out[9]

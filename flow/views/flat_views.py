@@ -122,10 +122,18 @@ def run_all(jobs, count):
 
 # budgets
 def partition_budgets(path):
-    """{port pattern: {"direction", "max", "min"}} from partition.sdc, and problems."""
+    """{port pattern: {"direction", "max", "min"}} from partition.sdc, with the budgets of the
+    grade in GRADE (constraints/grades), and problems."""
     values = {}
     budgets = {}
     problems = []
+    grade = ROOT / "constraints" / "grades" / f"{os.environ.get('GRADE', '')}.tcl"
+    if not grade.is_file():
+        return budgets, [f"input: no grade file {grade} (GRADE is {os.environ.get('GRADE')!r})"]
+    for line in grade.read_text().splitlines():
+        found = re.match(r"^set\s+(\w+)\s+([-\d.]+)\s*$", line.strip())
+        if found:
+            values[found.group(1)] = float(found.group(2))
     delay = re.compile(r"^set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+(\$\w+|[-\d.]+)\s+"
                        r"\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$")
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -133,6 +141,13 @@ def partition_budgets(path):
         found = re.match(r"^set\s+(\w+)\s+([-\d.]+)\s*$", line)
         if found:
             values[found.group(1)] = float(found.group(2))
+            continue
+        found = re.match(r"^set\s+(\w+)\s+\$(\w+)\s*$", line)
+        if found:
+            if found.group(2) not in values:
+                problems.append(f"{path}:{number}: ${found.group(2)} is not set before it is used")
+            else:
+                values[found.group(1)] = values[found.group(2)]
             continue
         if not line.startswith(("set_input_delay", "set_output_delay")):
             continue
