@@ -45,15 +45,20 @@ set_input_delay {*}$outside -min 0.0 [get_ports {bist_en bist_men bist_wen bist_
 set_output_delay {*}$outside -max $output_budget [get_ports {bist_fail[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {bist_fail[*]}]
 
-# scan
-set_input_delay {*}$outside -max $input_budget [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
+# scan and reset
+# These pins run straight through the top to its own pins in test, where the neighbours
+# take 4.7 ns before an input and 5.9 ns after an output whatever the grade. Their budgets
+# are those figures and about 1.3 and 0.6 ns of the top's wire, in every grade.
+set passthrough_input_budget 6.0
+set passthrough_output_budget 6.5
+set_input_delay {*}$outside -max $passthrough_input_budget [get_ports {scan_en scan_in[*] rst_n}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*] rst_n}]
+set_output_delay {*}$outside -max $passthrough_output_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
-# reset and strap
-set_input_delay {*}$outside -max $input_budget [get_ports {rst_n lower_on_xv}]
-set_input_delay {*}$outside -min 0.0 [get_ports {rst_n lower_on_xv}]
+# strap
+set_input_delay {*}$outside -max $input_budget [get_ports lower_on_xv]
+set_input_delay {*}$outside -min 0.0 [get_ports lower_on_xv]
 
 # The strap is tied at the top and never switches, so its path through the exchange
 # output mux to xv_out and xa_out carries no data.

@@ -11,6 +11,9 @@ set insertion_limit 5.1
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
 set banks [expr {[info exists ::env(CLOCK_BANKS)] ? $::env(CLOCK_BANKS) : "u_bank0 u_bank1 u_bank2 u_bank3"}]
 set advance_window {0.55 0.85}
+# the read at 10 ns: 9.53 ns to A_DOUT, 0.33 ns of setup and 0.35 ns of uncertainty, with
+# 5% OCV on both clock paths (doc/spec.rst, SRAM clock advance)
+set capture_advance_floor 0.40
 set hold_area_limit_pct 10.0
 
 set misses 0
@@ -120,12 +123,38 @@ foreach bank $banks {
     miss "$bank.u_macro/A_CLK not found"
     continue
   }
-  set advance [expr {$mean - [get_property $pins arrival_max_rise]}]
+  set bank_arrival [get_property $pins arrival_max_rise]
+  set advance [expr {$mean - $bank_arrival}]
   if {$corner eq "slow"} {
     row "$bank advance (ns)" $advance "$advance_low..$advance_high" \
       [expr {$advance >= $advance_low && $advance <= $advance_high}]
   } else {
     row "$bank advance (ns)" $advance "" 1
+  }
+
+  # The read closes against the bank's own capture flops, which need not sit at the mean,
+  # so the advance over the earliest of them is held to the read's own floor.
+  set capture_clocks {}
+  set capture_ends [find_timing_paths -path_delay max -from [get_pins $bank.u_macro/A_DOUT*] \
+    -group_path_count 1000 -endpoint_path_count 1]
+  # The path ends go stale once an arrival is asked for, so the flops are named first.
+  set capture_flops [lmap end $capture_ends {get_full_name [[$end pin] instance]}]
+  foreach flop $capture_flops {
+    set clock_pin [get_pins -quiet -of_objects [get_cells $flop] -filter "is_clock==1"]
+    if {[llength $clock_pin] == 1} {
+      lappend capture_clocks [get_property $clock_pin arrival_max_rise]
+    }
+  }
+  if {[llength $capture_clocks] < 64} {
+    miss "$bank: [llength $capture_clocks] capture flops found behind A_DOUT, 64 expected"
+    continue
+  }
+  set capture_advance [expr {[tcl::mathfunc::min {*}$capture_clocks] - $bank_arrival}]
+  if {$corner eq "slow"} {
+    row "$bank advance over capture (ns)" $capture_advance ">= $capture_advance_floor" \
+      [expr {$capture_advance >= $capture_advance_floor}]
+  } else {
+    row "$bank advance over capture (ns)" $capture_advance "" 1
   }
 }
 
