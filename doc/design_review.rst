@@ -9,8 +9,10 @@ a fault that was shown with a failing case. R1 to R12 were found in that check, 
 R13 and R14 were found later by reading the plan, and all fourteen are fixed in the
 specification. R21 to R30 came from the layouts and their runs, and the fix column says
 which of them stay open. R31 to R34 came from the same kind of check of the one-gain-set
-change of release 1.2, made before its patch was written. The last column names the
-bench runs and flow runs that cover each one.
+change of release 1.2, made before its patch was written. R35 to R42 came from one such
+check of the plan for the 100 MHz grade of release 2.0, which recomputed the budgets at
+10 ns from the kit's Liberty tables. The last column names the bench runs and flow runs
+that cover each one.
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +235,46 @@ bench runs and flow runs that cover each one.
      - low
      - The specification's Gains section states the condition. A repeater stage on the deal, which delays headers and data alike, keeps it.
      - config run
+   * - R35
+     - The SRAM advance was judged against the mean register arrival, but the read closes against the bank's own capture flops. At 10 ns the read needs 1.05 a + 0.95 d - 0.392 ns - wire >= 0, where a is the advance and d the capture flops' offset from the mean. With a = 0.55 and the capture flops 0.275 ns early (half the partition's skew share) it misses by 0.08 ns.
+     - high
+     - Fixed: the clock balance builds 0.70 ns against the mean, the window is 0.55 to 0.85 ns, and ``make part-clock`` also holds each bank's advance over its earliest capture flop to 0.40 ns, the read's floor. On release 1.2's partition that row reads 0.322 to 0.489 ns, within 0.03 ns of the advance against the mean, so the capture flops sit at the mean there.
+     - ``make part-clock`` (the capture rows fail on release 1.2's partition, built for 85 MHz), sign-off's setup at the slow corner in ``func`` and ``bist``
+   * - R36
+     - The 85 MHz bin runs on the same database, whose 0.70 ns advance lies outside the 0.25 to 0.55 ns window that the specification gave for 85 MHz, although every path passes there.
+     - medium
+     - Fixed: one window, 0.55 to 0.85 ns, for both grades. At 11.76 ns it leaves the read 1.95 ns and the SRAM input setup about 4.5 ns.
+     - ``make part-clock``, sign-off of ``ssc_part`` (85 MHz) on the same database
+   * - R37
+     - A repeater stage in the spare latency would not help the two top paths that missed at 10 ns on release 1.2's layout (bearing map step and weight bit 32), which are logic, and it would move ``out_valid`` to 11 cycles, against the interface's exactly 10.
+     - medium
+     - No RTL change: both paths close in the 10 ns synthesis and repair (T18 had +0.50 ns at the slow corner after routing). The weight is first dealt at h+3, so the divider would also have a second cycle without a latency change if it were needed.
+     - top sign-off at 10 ns, workload latency of 10 in the bench
+   * - R38
+     - The plan took the SRAM figures at the wrong slew. At 0.19 ns of A_CLK slew the address hold at the slow corner is 0.93 to 1.00 ns, not 0.85, and the late-derated clock-to-output is 9.53 ns, not 9.49.
+     - low
+     - The specification gives the figures with their slew. Hold repair pads every SRAM input against the Liberty tables, so no flow setting changes.
+     - sign-off's hold at the slow and fast corners
+   * - R39
+     - The top's register branch was padded to a typed-in partition latency of 1.58 ns from T10. A new partition with a different tree would put the top's flops off the partitions' mean (0.32 ns off at 1.9 ns), and the flat skew bound would reach 1.19 ns.
+     - medium
+     - Fixed: the partition's mean register arrival is measured on its routed, extracted database when its views are written, and the H-tree script reads that file and stops without it.
+     - flat timing's skew and tap report at both corners, ``make top-clock``
+   * - R40
+     - The partition's scan and reset pins run straight through the top to its own pins in test, where the neighbours take 4.7 and 5.9 ns whatever the grade. Scaled budgets (5.1 and 5.5 ns) left ``rst_n`` 0.40 ns of top wire and ``scan_out`` less than nothing.
+     - low
+     - Fixed: these pins keep 6.0 ns in and 6.5 ns out in every grade.
+     - sign-off's port budget check of both partition configurations, flat timing in ``shift``
+   * - R41
+     - The specification and interface gave figures that hold only at 11.76 ns (the ``rst_n`` bound of 7.06 ns, the reset tree's 6.71 ns, the port paths of 6.71 and 5.51 ns, the read's wire allowance).
+     - low
+     - Fixed: each period-derived figure is given for both grades, from the grade files. Counts in edges stand as they were.
+     - each grade's SDC as sign-off reads it
+   * - R42
+     - The SRAM's Liberty and datasheet give no minimum cycle time, only a one-cycle access (9.05 ns at the worst-case corner) and a 0.4 ns minimum pulse width, so nothing checks the macro's own cycle at 10 ns.
+     - low
+     - Open: no figure exists to check against. The read path and the pulse width are timed, and the datasheet states a one-cycle access, which the 10 ns cycle gives.
+     - sign-off's setup and pulse-width checks
 
 The specification departs from the plan in a few places: a second filter stage from
 the start (latency 10), the weight dealt with every data beat, one read per beat, no

@@ -21,7 +21,8 @@ Top ports
    * - ``clk``
      - in
      - 1
-     - clock, 11.76 ns period (50 ns in shift), middle of the south edge
+     - clock, 10.0 ns period in the 100 MHz grade and 11.76 ns in the 85 MHz grade (50 ns
+       in shift), middle of the south edge
    * - ``rst_n``
      - in
      - 1

@@ -10,7 +10,54 @@ cell is interpolated to the bin bearing, classified over an eight-cell range win
 and folded into its 8-bit history by an attack-decay filter whose gains follow the
 class. The history covers 512 bins by 512 cells and is held in 16 SRAMs, and the
 updated history leaves as 144-bit valid-only beats to the scan converter. The block is built in IHP SG13G2 and
-runs at 85 MHz (11.76 ns) on one clock, ``clk``.
+runs on one clock, ``clk``, in two speed grades on one layout: 100 MHz (10.0 ns) and the
+85 MHz (11.76 ns) that the specification first asked for.
+
+Speed grades
+============
+
+One layout serves both grades. It is built and repaired at 10.0 ns and then judged
+twice, at 10.0 ns by the 100 MHz configurations and at 11.76 ns by the 85 MHz ones.
+Everything else is the same in both grades: function, ports, pins and their order, the
+outline, the corners, 5% OCV, 0.35 ns and 0.05 ns of uncertainty, the input delay of
+4.7 ns and the output delay of 5.9 ns (set by the neighbours, not by the clock), scan
+shift at 50 ns and every count of cycles in this specification. The grade files
+(``constraints/grades``) set the period and the partition's port budgets, and every mode's
+SDC of both levels reads the one that ``GRADE`` names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 100 MHz
+     - 85 MHz
+   * - ``func`` and ``bist`` period
+     - 10.0 ns
+     - 11.76 ns
+   * - partition input budget, outside the partition
+     - 5.1 ns
+     - 6.0 ns
+   * - partition output budget, outside the partition
+     - 5.5 ns
+     - 6.5 ns
+   * - input pin to first register (top)
+     - 10.0 - 4.7 - 0.35 = 4.95 ns
+     - 11.76 - 4.7 - 0.35 = 6.71 ns
+   * - last register to output pin (top)
+     - 10.0 - 5.9 - 0.35 = 3.75 ns
+     - 11.76 - 5.9 - 0.35 = 5.51 ns
+   * - ``rst_n`` pin to the synchronizer (``func``, ``bist``)
+     - 10.0 - 4.7 = 5.3 ns
+     - 11.76 - 4.7 = 7.06 ns
+   * - sign-off configurations
+     - ``ssc_part_100mhz``, ``ssc_top_100mhz``
+     - ``ssc_part``, ``ssc_top``
+
+The partition budgets keep the share of the period that each side of a pin had at
+85 MHz, 51% outside an input and 55% outside an output. The scan and reset pins run
+straight through the top to its own pins in test, so they keep 6.0 ns and 6.5 ns in both
+grades (review R40).
 
 Structure
 =========
@@ -627,8 +674,8 @@ mode in the locked limits, 4.7 ns at most and 0 at least.
        two-flop synchronizer, whose output resets every other register
      - input delay from the ideal clock edge, ``set_max_delay -ignore_clock_latency``
        of one period, no removal check (``set_false_path -hold``)
-     - pin to the synchronizer's reset pins within 11.76 - 4.7 = 7.06 ns, latency left
-       out at both ends
+     - pin to the synchronizer's reset pins within one period less 4.7 ns (5.3 ns at
+       100 MHz, 7.06 ns at 85 MHz), latency left out at both ends
    * - ``shift`` (``test_mode = 1``)
      - driven by the tester at the 50 ns test clock, like any other input, with the
        synchronizer bypassed
@@ -638,13 +685,13 @@ mode in the locked limits, 4.7 ns at most and 0 at least.
        removal with the 50 ps hold uncertainty
 
 In ``func`` and ``bist`` the synchronizer's output is an ordinary register output, and
-the partitions' ``rst_n`` is timed against the partition's input budget of 6.0 ns like
-the other inputs from the top's registers. The release through the synchronizer is
+the partitions' ``rst_n`` is timed against the partition's 6.0 ns budget for the pins
+that run through the top in test. The release through the synchronizer is
 what the ``reset`` crossing of sign-off checks. A release close to a clock edge can
 leave the first stage metastable for one cycle, which the second stage resolves, and
 that is why the removal check is false there. The flow times every mode at the
-functional period, with ``rst_n`` as a clocked input, so the reset tree is built and
-repaired against 11.76 - 4.7 - 0.35 = 6.71 ns, which is stricter than shift.
+functional period of the build, with ``rst_n`` as a clocked input, so the reset tree is
+built and repaired against 10.0 - 4.7 - 0.35 = 4.95 ns, which is stricter than shift.
 
 The reset net of each level is built as a tree before repair
 (``flow/common/reset_tree.tcl``). It takes the sinks of the net (the partition's rst_n
@@ -704,13 +751,13 @@ The three modes are set on the pins by case analysis.
      - 0
      - 0
      - 0
-     - 11.76 ns
+     - 10.0 ns (11.76 ns)
      - normal traffic
    * - bist
      - 0
      - 0
      - 1
-     - 11.76 ns
+     - 10.0 ns (11.76 ns)
      - March C- at speed
    * - shift
      - 1
@@ -936,7 +983,8 @@ rather than by the routers (next subsection).
    * - Skew over all flip-flops of the assembled block, measured flat
      - at most 0.8 ns
    * - SRAM clock advance ahead of the registers
-     - 0.25 to 0.55 ns at the slow corner
+     - 0.55 to 0.85 ns at the slow corner, and at least 0.40 ns ahead of each bank's
+       earliest capture flop
 
 The skew limit applies to the range of arrivals over every flip-flop of the assembled
 block, so the shares of the levels do not simply add. A partition's flops arrive within
@@ -1086,9 +1134,10 @@ tree is drawn on. It reads the rest from the database and the environment:
 * each partition's outline and ``clk`` pin, and the buffers' pin shapes
 * ``SLOW_LIB_FILES`` and ``FAST_LIB_FILES``, for the ``max_clock_tree_path`` of the
   partition's ``clk`` pin in its Liberty views
-* ``TOP_PART_CLOCK_LATENCY``, the partitions' mean register arrival behind their taps at
-  the slow corner, from which the fast figure is scaled by the views' ratio (empty uses
-  the views' own figures)
+* ``TOP_PART_CLOCK_LATENCY_FILE``, which holds the partitions' mean register arrival
+  behind their ``clk`` pin at the slow corner, measured on the routed partition when its
+  views are written (``flow/ssc_part/clock_latency.tcl``). The fast figure is scaled by
+  the views' ratio, and the script stops without the file.
 * ``REPORTS_DIR``
 
 Its own constants are the three buffer cells, the 2 um gap between a tap and its
@@ -1111,22 +1160,35 @@ and a limit of 40 pads. It also assumes the following.
 For another outline we change the floorplan figures in ``flow/ssc_top/config.mk``
 (``TOP_SPINE_WIDTH``, ``TOP_SOUTH_CHANNEL``, ``TOP_ROW_CHANNEL``, ``TOP_EDGE_MARGIN``),
 keep the mirrored placement and ``clk`` on the centre line, and the script runs as it
-is. ``TOP_PART_CLOCK_LATENCY`` must be measured again from flat timing of the new
-layout, as T11's 1.58 ns was from T10, because the views give no mean register arrival.
+is. The partitions' mean register arrival comes with their views, so a new partition
+needs nothing typed in (review R39).
 The script's report gives the tap spread and the padding on placement parasitics,
 ``make top-clock`` the wires, and flat timing the final figures.
 
 SRAM clock advance
 ------------------
 
-The SRAM clock pins are clocked about 0.4 ns ahead of the registers by design, within
-0.25 to 0.55 ns at the slow corner. The advance is a designed offset with its own
-check and is not counted in the flop skew. At the slow corner the SRAM needs 1.05 ns
-of hold on ``A_DIN`` and ``A_BM`` and 0.85 ns on ``A_ADDR``. The advance covers part of
-it, and the rest is closed with delay cells at the bank pins, about 4,000 cells or 5%
-of the standard-cell area. All hold buffers together must stay under 10% of the
-standard-cell area. The read path gains the advance, as the budget below shows, while
-the write and address paths lose it and still keep about 5 ns of slack.
+The SRAM clock pins are clocked 0.7 ns ahead of the registers' mean arrival by design,
+within 0.55 to 0.85 ns at the slow corner, and at least 0.40 ns ahead of the earliest
+capture flop of their bank. The advance is a designed offset with its own check and is
+not counted in the flop skew. One window serves both grades (review R36).
+
+The read sets the lower end. At the slow corner and 0.19 ns of ``A_CLK`` slew the
+kit's Liberty gives 9.08 ns from ``A_CLK`` to ``A_DOUT``, 9.53 ns with the 5% late
+derate, and the capture flop (``sg13g2_sdfrbpq_1``) needs 0.33 ns of setup. The bank's
+clock leaves the register tree at the clock port, so its whole insertion of about 1.9 ns
+is not common with the capture flop's, and 5% OCV on both sides costs about 0.19 ns more.
+With an advance ``a`` over the capture flop and ``w`` of wire the read keeps
+10.0 + 1.05 a - 9.53 - 0.33 - 0.35 - 0.19 - w ns at 100 MHz, which is 0 at 0.40 ns and
+about 0.3 ns at the 0.7 ns built. Release 1.2's layout, built for 85 MHz with 0.32 to
+0.49 ns, missed this read by 0.04 ns at 10 ns (review R35).
+
+A larger advance costs only the SRAM's input setup, which still keeps about 2.8 ns at
+0.85 ns and 10 ns, and it eases the SRAM's input hold. At the slow corner and 0.19 ns of
+clock slew the SRAM needs about 1.05 ns of hold on ``A_DIN`` and ``A_BM`` and 0.93 to
+1.00 ns on ``A_ADDR`` (review R38). The advance covers most of it, and the rest is closed
+with delay cells at the bank pins. All hold buffers together must stay under 10% of the
+standard-cell area.
 
 Timing budgets
 --------------
@@ -1138,15 +1200,22 @@ Timing budgets
    * - Path
      - Budget at the slow corner
    * - SRAM read, ``A_CLK`` to capture flop
-     - 9.0 ns clock-to-output plus 5% derate (9.45 ns), 0.4 ns setup and 0.35 ns
-       uncertainty, 10.2 ns in all, against 11.76 ns plus the advance (12.01 ns at
-       0.25 ns). About 1.8 ns remains for the wire to the capture flops.
+     - 9.53 ns clock-to-output with the 5% derate, 0.33 ns setup, 0.35 ns uncertainty
+       and 0.19 ns of clock OCV, 10.4 ns in all, against the period plus the advance
+       (10.7 ns at 100 MHz and 0.7 ns, 12.46 ns at 85 MHz)
    * - Input pin to first register
-     - 11.76 - 4.7 - 0.35 = 6.71 ns
+     - 4.95 ns at 100 MHz, 6.71 ns at 85 MHz (Speed grades)
    * - Last register to output pin
-     - 11.76 - 5.9 - 0.35 = 5.51 ns
-   * - Top to partition, partition to partition
-     - one cycle, register to register, with at most about 2 ns of buffered wire
+     - 3.75 ns at 100 MHz, 5.51 ns at 85 MHz
+   * - Top to partition
+     - the partition keeps 10.0 - 5.1 - 0.35 = 4.55 ns behind an input pin, and the
+       top 5.1 - 0.35 = 4.75 ns for its register and wire (6.0 and 5.41 ns at 85 MHz)
+   * - Partition to top
+     - the partition keeps 10.0 - 5.5 - 0.35 = 4.15 ns ahead of an output pin, and the
+       top 5.15 ns (4.91 and 6.15 ns at 85 MHz)
+   * - Partition to partition
+     - 10.0 - 0.35 - 4.15 - 4.55 = 0.95 ns for the wire across the channel or the
+       spine's north end, its OCV and the tap spread (2.0 ns at 85 MHz)
    * - Hold between taps
      - about 0.5 ns beyond the capture flop's own hold
 
