@@ -66,13 +66,31 @@ proc eco_next_size {master} {
   lindex $best 1
 }
 
+# The SRAMs' inputs allow 0.5952 ns of transition, far below the cells' 2.5 ns, and a
+# repair buffer at the end of a long wire came out 0.3 ps over it in S11, after this
+# ECO's own repair. The driver of every such pin above 0.5 ns goes up a size too.
+proc eco_slow_macro_drivers {} {
+  set insts {}
+  foreach macro [get_cells -quiet -filter "is_memory"] {
+    foreach pin [get_pins -quiet -of_objects $macro -filter "direction==input"] {
+      if {[get_property $pin slew_max] <= 0.5} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        lappend insts [sta::sta_to_db_inst [$driver instance]]
+      }
+    }
+  }
+  lsort -unique $insts
+}
+
 # The report names instances with the netlist's escapes, the database without them.
 set ::eco_instances [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set ::eco_instances [string map {\\ ""} [$inst getName]] $inst
 }
 for {set round 0} {$round < 4} {incr round} {
-  set overloaded [lmap inst [eco_overloaded] {
+  set overloaded [lmap inst [lsort -unique [concat [eco_overloaded] [eco_slow_macro_drivers]]] {
     expr {[eco_next_size [$inst getMaster]] ne "" ? $inst : [continue]}
   }]
   if {![llength $overloaded]} {
@@ -94,6 +112,13 @@ foreach inst [eco_overloaded] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+
+# Setup and hold on the same loads. The flow's last timing repair, at global route, saw
+# the output path from u_deal_in to xv_out[11] with its 0.5 ns margin, and sign-off read
+# it 0.17 ns short after the detailed routes and the slow corner's 12% of extra
+# capacitance (S11).
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells move: everything else is locked for the legalizer.
 set locked {}
