@@ -29,14 +29,52 @@ sdc = ["constraints/ssc_part/shift.sdc"]
 vars = { GRADE = "100mhz" }
 
 # partition budgets: the top drives and captures every partition pin from
-# registers about 2 ns of buffered wire away (constraints/grades/100mhz.tcl)
+# registers about 2 ns of buffered wire away (constraints/grades/100mhz.tcl). The
+# exchange outputs keep 5.1 ns outside and the exchange inputs 5.5 ns, and the pins that
+# run through the top in test 6.0 and 6.5 ns; the entries below "*" hold each group to its own.
 [[timing.port]]
 name = "*"
 modes = ["func", "bist", "shift"]
 input_ns = [0.0, 5.1]
-output_ns = [0.0, 5.5]
+output_ns = [0.0, 5.1]
 driver = "sg13g2_buf_2"
 load_ff = 25
+
+[[timing.port]]
+name = "xv_in*"
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "xa_in*"
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "mg_*"
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "dl_ready"
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "bist_fail*"
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 6.0]
 
 [[inserted]]
 hold = { scan_en = 0 }

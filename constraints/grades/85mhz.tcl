@@ -5,3 +5,5 @@ set period 11.76
 
 set part_input_budget 6.0
 set part_output_budget 6.5
+set part_exchange_input_budget 6.0
+set part_exchange_output_budget 6.5

@@ -30,9 +30,11 @@ set_output_delay {*}$outside -max $output_budget [get_ports dl_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports dl_ready]
 
 # neighbour exchange
-set_input_delay {*}$outside -max $input_budget [get_ports {xv_in[*] xa_in[*]}]
+set exchange_input_budget $part_exchange_input_budget
+set exchange_output_budget $part_exchange_output_budget
+set_input_delay {*}$outside -max $exchange_input_budget [get_ports {xv_in[*] xa_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {xv_in[*] xa_in[*]}]
-set_output_delay {*}$outside -max $output_budget [get_ports {xv_out[*] xa_out[*]}]
+set_output_delay {*}$outside -max $exchange_output_budget [get_ports {xv_out[*] xa_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {xv_out[*] xa_out[*]}]
 
 # merge
