@@ -55,7 +55,7 @@ clean:
 # sign-off's record check compares later runs against.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 3
-SIGNOFF_THREADS ?= 5
+SIGNOFF_THREADS ?= 4
 STEPS = build/steps
 SIGNOFF_STEPS = part-layout part-views top-layout part-signoff-100 part-signoff-85 top-signoff-100 \
   top-signoff-85 part-clock top-clock top-picture flat-timing flat-timing-85 power-check tm2-check \
