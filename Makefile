@@ -68,17 +68,23 @@ signoff:
 	cat $(addprefix $(STEPS)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
 	! grep -L '^PASS' $(addprefix $(STEPS)/,$(addsuffix .status,$(SIGNOFF_STEPS))) | grep .
 
-# A step's status file is written whether it passed or not, so that the steps after it run.
+# A step's status file is written whether it passed or not, so that the other steps run.
+# A step whose layout or views failed is not run and fails too. A failed sign-off still
+# leaves its netlists and parasitics, so the steps after it run. The flows run one job at
+# a time (ORFS's makefile is not safe in parallel), beside the other steps.
 step = start=$$(date +%s); echo "== $(1) started"; \
-  if $(2) > $(STEPS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  failed=$$(for input in $(filter %layout.status %views.status,$^); do \
+    grep -q '^PASS' $$input || echo $$input; done); \
+  if [ -n "$$failed" ]; then verdict="FAIL (not run: $$failed failed)"; \
+  elif $(2) > $(STEPS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
   echo "$$verdict $(1), $$(( $$(date +%s) - start )) s" | tee $(STEPS)/$(1).status
 
 $(STEPS)/part-layout.status:
-	$(call step,part-layout,$(MAKE) --no-print-directory part-eco)
+	$(call step,part-layout,$(MAKE) -j1 --no-print-directory part-eco)
 $(STEPS)/part-views.status: $(STEPS)/part-layout.status
-	$(call step,part-views,$(MAKE) --no-print-directory part-abstract-final)
+	$(call step,part-views,$(MAKE) -j1 --no-print-directory part-abstract-final)
 $(STEPS)/top-layout.status: $(STEPS)/part-views.status
-	$(call step,top-layout,$(MAKE) --no-print-directory top-eco)
+	$(call step,top-layout,$(MAKE) -j1 --no-print-directory top-eco)
 $(STEPS)/part-signoff-100.status: $(STEPS)/part-layout.status
 	$(call step,part-signoff-100,signoff run signoff/ssc_part_100mhz.toml --out build/signoff/ssc_part_100mhz -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
 $(STEPS)/part-signoff-85.status: $(STEPS)/part-layout.status
@@ -88,23 +94,23 @@ $(STEPS)/top-signoff-100.status: $(STEPS)/top-layout.status $(STEPS)/part-signof
 $(STEPS)/top-signoff-85.status: $(STEPS)/top-layout.status $(STEPS)/part-signoff-85.status
 	$(call step,top-signoff-85,signoff run signoff/ssc_top.toml --out build/signoff/ssc_top -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
 $(STEPS)/part-clock.status: $(STEPS)/part-signoff-100.status
-	$(call step,part-clock,$(MAKE) --no-print-directory part-clock)
+	$(call step,part-clock,$(MAKE) -j1 --no-print-directory part-clock)
 $(STEPS)/top-clock.status: $(STEPS)/top-signoff-100.status
-	$(call step,top-clock,$(MAKE) --no-print-directory top-clock)
+	$(call step,top-clock,$(MAKE) -j1 --no-print-directory top-clock)
 $(STEPS)/top-picture.status: $(STEPS)/top-layout.status
-	$(call step,top-picture,$(MAKE) --no-print-directory top-picture)
+	$(call step,top-picture,$(MAKE) -j1 --no-print-directory top-picture)
 $(STEPS)/tm2-check.status: $(STEPS)/top-layout.status
-	$(call step,tm2-check,$(MAKE) --no-print-directory tm2-check)
+	$(call step,tm2-check,$(MAKE) -j1 --no-print-directory tm2-check)
 $(STEPS)/antenna-strict.status: $(STEPS)/top-layout.status
-	$(call step,antenna-strict,$(MAKE) --no-print-directory antenna-strict)
+	$(call step,antenna-strict,$(MAKE) -j1 --no-print-directory antenna-strict)
 $(STEPS)/flat-timing-85.status: $(STEPS)/part-signoff-85.status $(STEPS)/top-signoff-85.status
-	$(call step,flat-timing-85,$(MAKE) --no-print-directory flat-timing GRADE=85mhz CHECKS_BUILD=$(CHECKS_BUILD)/85mhz)
+	$(call step,flat-timing-85,$(MAKE) -j1 --no-print-directory flat-timing GRADE=85mhz CHECKS_BUILD=$(CHECKS_BUILD)/85mhz)
 
 # checks on the 100 MHz sign-off's netlists, parasitics and results
 SIGNOFF_100_CHECKS = flat-timing power-check scan-check xcheck views
 $(foreach check,$(SIGNOFF_100_CHECKS),$(eval $(STEPS)/$(check).status: $(STEPS)/part-signoff-100.status $(STEPS)/top-signoff-100.status))
 $(addprefix $(STEPS)/,$(addsuffix .status,$(SIGNOFF_100_CHECKS))):
-	$(call step,$(basename $(notdir $@)),$(MAKE) --no-print-directory $(basename $(notdir $@)))
+	$(call step,$(basename $(notdir $@)),$(MAKE) -j1 --no-print-directory $(basename $(notdir $@)))
 
 # own floorplan and scan check of the placed partition; the floorplan database, which
 # has no chains yet, must fail it
