@@ -16,14 +16,18 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "tests" / "flat" / "flat_timing.tcl"
 MODES = ["func", "bist", "shift"]
-KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+# The Liberty files that sign-off's timing reads: the flow platform's copies of the kit's
+# views. The kit's own later release of the cell views (revision 0.1.4 against 0.1.3)
+# reads some partition paths up to 0.24 ns slower at the slow corner, so flat timing on
+# other files would judge delays that neither level was signed off on.
+PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
 CORNERS = {
     "slow": {"spef": "slow_1p08V_125C.spef",
-             "libs": [KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
-                      KIT / "sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib"]},
+             "libs": [PLATFORM / "sg13g2_stdcell_slow_1p08V_125C.lib",
+                      PLATFORM / "RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib"]},
     "fast": {"spef": "fast_1p32V_m40C.spef",
-             "libs": [KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib",
-                      KIT / "sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib"]},
+             "libs": [PLATFORM / "sg13g2_stdcell_fast_1p32V_m40C.lib",
+                      PLATFORM / "RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib"]},
 }
 SESSION_SECONDS = 1800
 LEVEL_FIGURES = ["clock_latency_ns", "clock_skew_ns"]
