@@ -238,12 +238,12 @@ that cover each one.
    * - R35
      - The SRAM advance was judged against the mean register arrival, but the read closes against the bank's own capture flops. At 10 ns the read needs 1.05 a + 0.95 d - 0.392 ns - wire >= 0, where a is the advance and d the capture flops' offset from the mean. With a = 0.55 and the capture flops 0.275 ns early (half the partition's skew share) it misses by 0.08 ns.
      - high
-     - Fixed: the clock balance builds 0.70 ns against the mean, the window is 0.55 to 0.85 ns, and ``make part-clock`` also holds each bank's advance over its earliest capture flop to 0.40 ns, the read's floor. On release 1.2's partition that row reads 0.322 to 0.489 ns, within 0.03 ns of the advance against the mean, so the capture flops sit at the mean there.
+     - Fixed: the clock balance builds 0.70 ns against the mean, the window is 0.55 to 1.0 ns, and ``make part-clock`` also holds each bank's advance over its earliest capture flop to 0.40 ns, the read's floor. On release 1.2's partition that row reads 0.322 to 0.489 ns, within 0.03 ns of the advance against the mean, so the capture flops sit at the mean there.
      - ``make part-clock`` (the capture rows fail on release 1.2's partition, built for 85 MHz), sign-off's setup at the slow corner in ``func`` and ``bist``
    * - R36
      - The 85 MHz bin runs on the same database, whose 0.70 ns advance lies outside the 0.25 to 0.55 ns window that the specification gave for 85 MHz, although every path passes there.
      - medium
-     - Fixed: one window, 0.55 to 0.85 ns, for both grades. At 11.76 ns it leaves the read 1.95 ns and the SRAM input setup about 4.5 ns.
+     - Fixed: one window, 0.55 to 1.0 ns, for both grades. At 11.76 ns it leaves the read 1.95 ns and the SRAM input setup about 4.4 ns.
      - ``make part-clock``, sign-off of ``ssc_part`` (85 MHz) on the same database
    * - R37
      - A repeater stage in the spare latency would not help the two top paths that missed at 10 ns on release 1.2's layout (bearing map step and weight bit 32), which are logic, and it would move ``out_valid`` to 11 cycles, against the interface's exactly 10.

@@ -983,7 +983,7 @@ rather than by the routers (next subsection).
    * - Skew over all flip-flops of the assembled block, measured flat
      - at most 0.8 ns
    * - SRAM clock advance ahead of the registers
-     - 0.55 to 0.85 ns at the slow corner, and at least 0.40 ns ahead of each bank's
+     - 0.55 to 1.0 ns at the slow corner, and at least 0.40 ns ahead of each bank's
        earliest capture flop
 
 The skew limit applies to the range of arrivals over every flip-flop of the assembled
@@ -1169,7 +1169,7 @@ SRAM clock advance
 ------------------
 
 The SRAM clock pins are clocked 0.7 ns ahead of the registers' mean arrival by design,
-within 0.55 to 0.85 ns at the slow corner, and at least 0.40 ns ahead of the earliest
+within 0.55 to 1.0 ns at the slow corner, and at least 0.40 ns ahead of the earliest
 capture flop of their bank. The advance is a designed offset with its own check and is
 not counted in the flop skew. One window serves both grades (review R36).
 
@@ -1183,8 +1183,10 @@ With an advance ``a`` over the capture flop and ``w`` of wire the read keeps
 about 0.3 ns at the 0.7 ns built. Release 1.2's layout, built for 85 MHz with 0.32 to
 0.49 ns, missed this read by 0.04 ns at 10 ns (review R35).
 
-A larger advance costs only the SRAM's input setup, which still keeps about 2.8 ns at
-0.85 ns and 10 ns, and it eases the SRAM's input hold. At the slow corner and 0.19 ns of
+A larger advance costs only the SRAM's input setup, which still keeps about 2.6 ns at
+1.0 ns and 10 ns, and it eases the SRAM's input hold. The tree builds the advance to
+within about 0.15 ns of its target (S11 gave 0.663 to 0.843 ns for 0.70 after
+extraction), so the window is wider above the target than below. At the slow corner and 0.19 ns of
 clock slew the SRAM needs about 1.05 ns of hold on ``A_DIN`` and ``A_BM`` and 0.93 to
 1.00 ns on ``A_ADDR`` (review R38). The advance covers most of it, and the rest is closed
 with delay cells at the bank pins. All hold buffers together must stay under 10% of the

@@ -10,7 +10,7 @@
 set insertion_limit 5.1
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
 set banks [expr {[info exists ::env(CLOCK_BANKS)] ? $::env(CLOCK_BANKS) : "u_bank0 u_bank1 u_bank2 u_bank3"}]
-set advance_window {0.55 0.85}
+set advance_window {0.55 1.00}
 # the read at 10 ns: 9.53 ns to A_DOUT, 0.33 ns of setup and 0.35 ns of uncertainty, with
 # 5% OCV on both clock paths (doc/spec.rst, SRAM clock advance)
 set capture_advance_floor 0.40
