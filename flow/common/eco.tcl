@@ -116,8 +116,9 @@ repair_design -slew_margin 20 -cap_margin 20
 # Setup and hold on the same loads. The flow's last timing repair, at global route, saw
 # the output path from u_deal_in to xv_out[11] with its 0.5 ns margin, and sign-off read
 # it 0.17 ns short after the detailed routes and the slow corner's 12% of extra
-# capacitance (S11).
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+# capacitance (S11). After this repair with a 0.1 ns margin the path stood at +0.048 ns
+# here and at -0.056 ns in sign-off (S12), so the margin is 0.2 ns.
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells move: everything else is locked for the legalizer.
