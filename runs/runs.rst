@@ -361,3 +361,43 @@ modes and corners.
      - 0
      - 95,862
      - e0ad78b
+   * - S11
+     - ssc_part
+     - 100 MHz grade from synthesis at 10 ns, SRAM advance 0.7 ns; sign-off at 10 ns (fail: exchange output, u_interp, one SRAM pin's slew) and at 11.76 ns (fail: that slew)
+     - -0.174
+     - -0.246
+     - +0.047
+     - 0
+     - 0
+     - 311,530
+     - 4a04e20
+   * - T18
+     - ssc_top
+     - 100 MHz grade from synthesis on release 1.2's partition views, to GDS; the flow's own extraction
+     - +0.50
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - 4a04e20
+   * - T19
+     - ssc_top
+     - 100 MHz grade on S11's views, clock padding from S11's measured latency (1.620 ns); sign-off at 10 ns (slack, electrical and clocks pass)
+     - +0.131
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 97,368
+     - b374618
+   * - S12
+     - ssc_part
+     - S11's routed database with the ECO's setup and hold repair and the SRAM-input driver sizing; sign-off at 10 ns (fail: exchange output), and with the exchange budgets (slack passes)
+     - -0.056
+     - -0.056
+     - +0.049
+     - 0
+     - 0
+     - 311,690
+     - bf1ebcb
