@@ -29,6 +29,47 @@ Since 1.2 the RTL and bench on main hold release 1.2's function: ``eco/gain/rtl.
 and ``eco/gain/tests.patch`` were applied to ``rtl/`` and ``tb/`` byte for byte, and the
 ECO's script and configurations left main.
 
+Release 2.0
+===========
+
+Release 2.0 is the 100 MHz grade of the block, with the specification's 85 MHz as a bin of
+the same layout. Both levels are built again from synthesis at 10.0 ns, and the one set of
+final databases and GDS is signed off at 10.0 ns by ``signoff/ssc_part_100mhz.toml`` and
+``signoff/ssc_top_100mhz.toml`` and at 11.76 ns by ``signoff/ssc_part.toml`` and
+``signoff/ssc_top.toml``. @@CLEANRUN@@
+
+Changes from 1.2
+----------------
+
+* Release 1.2's function is the RTL and bench on main. Its two patches were applied to
+  ``rtl/`` and ``tb/`` byte for byte, and the ``bistfault`` run with ``+sram_alias`` joined
+  the mainline bench. The ECO of release 1.2 and its configurations left main.
+* The grade files ``constraints/grades/100mhz.tcl`` and ``85mhz.tcl`` set the period and
+  the partition's port budgets once, and every mode's SDC of both levels reads the one
+  that ``GRADE`` names (100 MHz for the layout). The partition keeps the 85 MHz shares of
+  the period on most pins (5.1 ns outside an input, 5.5 ns outside an output), the
+  exchange gives the sending partition the larger share (5.1 ns outside ``xv_out`` and
+  ``xa_out``, 5.5 ns outside ``xv_in`` and ``xa_in``), and the pins that run through the
+  top in test keep 6.0 and 6.5 ns (specification, Speed grades).
+* The SRAM clocks are built 0.7 ns ahead of the registers' mean arrival, in a window of
+  0.55 to 1.0 ns, and ``make part-clock`` also holds each bank 0.40 ns ahead of its
+  earliest capture flop (review R35, R36). Release 1.2 built 0.4 ns.
+* The top's clock padding reads the partition's mean register arrival from a file that
+  the partition's views come with, measured on its routed database (review R39), where a
+  figure was typed in before.
+* The ECO stage of each level also repairs setup and hold on its own slow-corner
+  extraction, and sizes up the drivers of SRAM inputs above 0.5 ns of transition.
+* Flat timing reads the Liberty files that sign-off reads.
+* ``make signoff`` runs its steps as a graph, with both grades' sign-off runs beside each
+  other and the top's layout, and keeps each step's log and verdict in ``build/steps``.
+
+What did not change: the function, the ports, pins and pin order, the outline of the
+block and of the partition, the macro placement, the floorplan, grid and H-tree scripts,
+the corners, the uncertainties and derates, the port delays of 4.7 and 5.9 ns, the
+latency of 10 cycles and the 33 cycles a sweep. 2.0 is a drop-in for 1.2 at the block's
+boundary. Its cells, wires and timing are new, so integration must take every view again
+(doc/integration.rst).
+
 Release 1.2
 ===========
 
