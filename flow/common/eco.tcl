@@ -107,49 +107,6 @@ foreach inst [eco_overloaded] {
   puts "ECO: [$inst getName] ([[$inst getMaster] getName]) is still over its capacitance limit"
 }
 
-# Drivers on the slow paths. At 10 ns the paths that missed ran through small cells on
-# long wires (a sg13g2_buf_1 into 240 fF at 1.5 ns of transition), where the timing repair
-# below could not buffer (RSZ-0075) and sign-off read the first clean run 0.90 ns short.
-# Every driver on a path under 0.2 ns of slack whose output transition is above 0.4 ns
-# goes up a size, up to three rounds, on the extracted loads.
-proc eco_slow_path_drivers {} {
-  set pin_names {}
-  foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.2] {
-    foreach pin [[$end path] pins] {
-      lappend pin_names [get_full_name $pin]
-    }
-  }
-  set insts {}
-  foreach name [lsort -unique $pin_names] {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
-      continue
-    }
-    if {[get_property $pin slew_max] <= 0.4} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock] || [string match sg13g2_*dfr* [[$inst getMaster] getName]]} {
-      continue
-    }
-    lappend insts $inst
-  }
-  lsort -unique $insts
-}
-for {set round 0} {$round < 3} {incr round} {
-  set slow [lmap inst [eco_slow_path_drivers] {
-    expr {[eco_next_size [$inst getMaster]] ne "" ? $inst : [continue]}
-  }]
-  if {![llength $slow]} {
-    break
-  }
-  foreach inst $slow {
-    set bigger [eco_next_size [$inst getMaster]]
-    puts "ECO: slow path [$inst getName] [[$inst getMaster] getName] -> $bigger"
-    replace_cell [$inst getName] $bigger
-  }
-}
-
 # Repair on extracted loads. The diodes of the routing's antenna repair sit on these nets,
 # so only the extracted figures show the misses that sign-off reads.
 remove_fillers
