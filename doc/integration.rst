@@ -4,9 +4,12 @@ Mousebird-SSC integration
 
 Mousebird-SSC is delivered as one hard block, ``ssc_top``, with its four partitions
 ``ssc_part`` and their 16 SRAMs inside. It is built in IHP SG13G2 on all seven metal
-layers, Metal1 to TopMetal2, and runs on one clock, ``clk``, at 11.76 ns. The figures
-here come from the clean sign-off run, T13 (top) on S7 (partition), unless a row says
-otherwise. Release 1.2 left every port and pin as it was.
+layers, Metal1 to TopMetal2, and runs on one clock, ``clk``, at 10.0 ns in the 100 MHz
+grade or at 11.76 ns in the 85 MHz bin, on the same layout. The figures here come from
+the clean sign-off run of release 2.0, T21 (top) on S15 (partition), unless a row names
+an earlier run. Release 2.0 is a drop-in for release 1.2: ports, pins, pin order, outline
+and the clock and supply pins are unchanged, while every cell, wire and timing figure is
+new, so integration must take every view again (Views).
 
 Outline and abutment
 ====================
@@ -104,29 +107,27 @@ Clock
 and the chip must reach it on TopMetal1. The block's constraints put no source latency
 on ``clk``. They time the block from its pin and count the port delays from the mean
 clock arrival at the block's registers. The chip's tree should therefore clock the
-neighbours' registers when the block's registers see ``clk``, which in flat timing of
-T16 is 2.26 ns after the pin at the slow corner and 0.99 ns at the fast corner (the
-late arrival, averaged over all 9,880 flip-flops).
+neighbours' registers when the block's registers see ``clk``. Flat timing of T21 gives
+the figures below over all 9,612 flip-flops. The partition's registers arrive 1.768 ns
+after its own ``clk`` pin on average at the slow corner (measured on S15 when its views
+were written).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Figure, T16 flat
+   * - Figure, T21 flat
      - Slow
      - Fast
    * - Arrival at the four partition taps
-     - 0.657 ns
-     - 0.274 ns
-   * - Mean register arrival
-     - 2.26 ns
-     - 0.99 ns
+     - 0.645 ns
+     - 0.267 ns
    * - Insertion, ``clk`` pin to the latest flip-flop
-     - 2.463 ns
-     - 1.066 ns
+     - 2.699 ns
+     - 1.198 ns
    * - Spread over all flip-flops
-     - 0.493 ns
-     - 0.174 ns
+     - 0.586 ns
+     - 0.230 ns
 
 The specification allows at most 5.1 ns of insertion and 0.8 ns of spread. The tree
 inside is a scripted H-tree in the spine with one tap per partition, drawn on TopMetal1
@@ -267,12 +268,15 @@ both levels, and lists each file with its size in ``MANIFEST.txt``.
      - 1.32 V, -40 C
      - hold. The SRAM's view is the kit's only fast one, at -55 C.
 
-Release 1.2 changes only the inside of the partition. Its ports, pins, pin order,
-outline and LEF are those of release 1.1 (the flow stops if the new LEF differs), and the
-top's database is release 1.1's. Integration must take again the partition's GDS and its
-Liberty views at all three corners, the assembled GDS, the partition's netlist and SPEF,
-and the block's Liberty views, whose figures come from flat timing. ``make signoff``
-writes release 1.2's views to ``build/views_gain/``, under the same names as above.
+Release 2.0 rebuilt both levels from synthesis, so integration must take again every
+file above: both GDS files and the assembled one, both LEFs (pins and outline unchanged,
+obstructions new), the Liberty views of both levels at all three corners, both netlists,
+the SPEF of both levels and the SDC. The SDC views are those of the 100 MHz grade
+(10.0 ns in ``func`` and ``bist``). A chip that runs the block at 85 MHz reads the same
+files with the period of ``constraints/grades/85mhz.tcl``, 11.76 ns, which
+``signoff/ssc_top.toml`` signs off. The block's Liberty views and the flat reports are
+timed with the kit's own cell views (revision 0.1.4), while sign-off reads the flow
+platform's copies (0.1.3), which some paths find up to 0.24 ns faster.
 
 The Liberty views give one delay per arc, taken from the late paths, so they overstate
 the earliest outputs. In T9 a merge output left a partition 0.55 ns before its view's
@@ -282,13 +286,114 @@ not on the Liberty views alone.
 Partition budgets
 =================
 
-Each partition is signed off against one budget for every input and one for every
-output (``input_ns`` 6.0 and ``output_ns`` 6.5, minimum 0), counted from its own mean
-register clock arrival. With ``period_ns`` 11.76 and a setup ``uncertainty_ns`` of 0.35,
-a partition keeps 11.76 - 0.35 - 6.0 = 5.41 ns behind an input pin and
-11.76 - 0.35 - 6.5 = 4.91 ns ahead of an output pin, and the rest is left to the top or to
-the neighbour partition. In shift the period is 50 ns and the partition keeps 43.65 and
-43.15 ns.
+Each partition is signed off against a budget for every pin, minimum 0, counted from its
+own mean register clock arrival. The grade files set them (specification, Speed grades).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pins
+     - 100 MHz, outside
+     - 100 MHz, inside
+     - 85 MHz, outside
+   * - deal, BIST and strap inputs
+     - 5.1 ns
+     - 4.55 ns
+     - 6.0 ns
+   * - ``dl_ready``, merge and ``bist_fail`` outputs
+     - 5.5 ns
+     - 4.15 ns
+     - 6.5 ns
+   * - ``xv_in``, ``xa_in``
+     - 5.5 ns
+     - 4.15 ns
+     - 6.0 ns
+   * - ``xv_out``, ``xa_out``
+     - 5.1 ns
+     - 4.55 ns
+     - 6.5 ns
+   * - ``scan_in``, ``scan_en``, ``rst_n``
+     - 6.0 ns
+     - 3.65 ns
+     - 6.0 ns
+   * - ``scan_out``
+     - 6.5 ns
+     - 3.15 ns
+     - 6.5 ns
+
+Inside is the period less the setup uncertainty of 0.35 ns and the budget. In shift the
+period is 50 ns. Flat timing of T21 at 10 ns gives these worst slacks per interface over
+all four partitions (``build/views/reports/crossings_summary.txt``, timed with the kit's
+own cell views):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - Interface
+     - Mode
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - deal, top to partition
+     - func
+     - +5.240
+     - +1.326
+     - +0.445
+   * - ``dl_ready``, partition to top
+     - func
+     - +5.666
+     - +1.887
+     - +0.655
+   * - ``xv_``, partition to partition
+     - func
+     - +4.698
+     - +1.895
+     - +0.694
+   * - ``xa_``, partition to partition
+     - func
+     - +4.925
+     - +2.375
+     - +0.852
+   * - ``xa_in`` from the seam registers
+     - func
+     - +6.392
+     - +1.810
+     - +0.590
+   * - merge, partition to top
+     - func
+     - +6.663
+     - +0.108
+     - +0.081
+   * - BIST command, top to partition
+     - bist
+     - +5.483
+     - +1.622
+     - +0.503
+   * - ``bist_fail``, partition to top
+     - bist
+     - +5.406
+     - +2.064
+     - +0.706
+   * - ``scan_in``, top to partition
+     - shift
+     - +41.689
+     - +1.114
+     - +0.369
+   * - ``scan_out``, partition to top
+     - shift
+     - +41.436
+     - +1.159
+     - +0.403
+   * - ``rst_n``, top to partition
+     - func
+     - +5.994
+     - +1.519
+     - +0.494
+
+The merge keeps the least hold slack of any crossing, as in every release. The table
+that follows is release 1.0's, from T13 on S7 at 11.76 ns, and is kept for comparison.
 
 The slacks below are from flat timing of the clean run, T13 on S7 (the view set's
 crossing report). Both final netlists were linked and

@@ -1005,7 +1005,10 @@ and the fast corner (``make part-clock``, ``make top-clock``), and flat timing j
 For example, run S9 gives the partition 0.456 ns at the slow corner, T16 gives no tap
 spread (all four taps hang on one TopMetal1 and TopMetal2 net) and 0.063 ns over the
 top's flops, and flat timing of T16 measures 0.493 ns over all 9,880 flops. The 37 ps
-above ``T + P`` is the extraction difference and the top's centring.
+above ``T + P`` is the extraction difference and the top's centring. In release 2.0 the
+partition's own spread is 0.586 ns (S15), above its share, and flat timing of T21 reads
+the same 0.586 ns over all 9,612 flops, because the taps do not spread and the top's flops
+(0.118 ns) sit inside the partitions' range.
 
 H-tree geometry and rerun
 -------------------------

@@ -121,6 +121,21 @@ never need the other set; the BIST read enable held high during BIST writes, whi
 the macro treats as a write-through; and lost resets of registers that are loaded
 before any output depends on them.
 
+Release 2.0
+===========
+
+Release 2.0 runs the same bench on main's RTL, which now holds release 1.2's function,
+with all twelve runs in the mainline configurations (``bistfault`` with ``+sram_alias``
+included). The bench is timed in cycles, so the grade changes none of its runs or
+checks. CI runs ``--only lock,design,bench,coverage,mutants`` of ``ssc_part_100mhz`` and
+``ssc_top_100mhz`` and ``--only lock,design,bench`` of ``ssc_part`` and ``ssc_top``. The
+clean run's partition sign-off (S15) gave 100% of lines (229 of 229) and of branches
+(65 of 65), 26 of 30 mutants caught in the general draw and 14 of 20 in control logic,
+the bar itself, with the survivors of release 1.2's kinds (lost resets of BIST registers
+that are cleared while reset is held, in-flight slots that no stream reaches, the
+allocation chain). No new survivor came with the grade, so no run was added. The bench
+passed on the final netlists in ``gatesim`` at both levels and in both grades.
+
 Release 1.2
 ===========
 

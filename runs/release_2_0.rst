@@ -116,3 +116,153 @@ configuration, as expected of a trial.
      - +0.131
      - +0.087
      - ``slack``, ``electrical``, ``clocks`` passed
+
+First clean run (S13 and T20)
+-----------------------------
+
+The first clean ``make signoff`` ran at 0b167e1 (exchange budgets, the ECO's timing
+repair with a 0.2 ns margin) and ended with status 2 after 5,619 s. The partition's base
+layout came out worse than S11's, -0.21 ns in the flow's own report where S11 had
++0.20, on the same kind of path: the deal input register ``header_gains[19]`` into
+classification's window minimum and into ``xv_out[3]``, through a ``sg13g2_buf_1`` that
+drove 240 fF over 690 um at 1.53 ns of transition, an ``sg13g2_inv_1`` into 120 fF and an
+``sg13g2_o21ai_1`` into 90 fF. The global route had shown both paths above its 0.5 ns
+repair margin, so nothing repaired them. The ECO's own timing then read -0.937 ns at
+``u_classify.own_min_q[2]`` and +0.042 ns after its repair, and sign-off read::
+
+   fail output_setup/func/slow_1p08V_125C: -0.89914 ns, u_deal_in.header_gains[19]$_DFF_P_/Q to xv_out[3]
+   fail setup/func/slow_1p08V_125C: -0.65284 ns, u_deal_in.header_gains[19]$_DFF_P_/Q to
+        u_classify.own_min_q[2]$_DFF_P_/D; 4 of 4974 endpoints miss
+
+The 85 MHz bin failed too (-0.539 ns at ``xv_out[3]``). The top (T20) passed ``slack``
+at 10 ns (+0.104 ns) and failed ``antenna`` on three nets of its own inputs, which the
+strict deck marked as well::
+
+   fail nets: 3 nets break an antenna rule: in_data[66] on Metal2 at hold1898/A (ratio 604.29),
+        net1862 on Metal4 at input857/A (ratio 334.10), net1878 on Metal2 at input876/A (ratio 239.87)
+
+Flat timing failed at 10 ns (-0.653 ns, the partition's path) and passed at 11.76 ns
+(+1.107 ns). Power, scan, xcheck, views and both clock reports passed.
+
+Every failing stage in S11, S12 and S13 was a small cell on a long wire above 0.9 ns of
+transition, which the flow's estimates read well and sign-off's slow corner, with 12% more
+capacitance, read slowly. The partition's flow SDC now holds every net to 1.0 ns of
+transition (the cells allow 2.5 ns), so that repair breaks such stages at placement and
+after the tree. Sign-off's SDC has no such limit.
+
+S14 tried a second ECO step on S13's routed database instead: every driver above
+0.4 ns of transition on a path under 0.2 ns of slack one size up, three rounds. The flow's
+report went from -0.45 to +0.17 ns, and sign-off still read -0.036 ns at
+``u_interp.step_q[2][8]`` and a repair buffer at 309.6 fF against 300 fF. The step was not
+kept.
+
+Clean run (S15 and T21)
+-----------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran on an empty build folder of a fresh
+clone of f9d23e6 and took 4,866 s. All four sign-off configurations printed
+``SIGNOFF PASS``::
+
+   SIGNOFF PASS ssc_part_100mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ssc_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ssc_top_100mhz: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS ssc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The ``record`` item wrote runs/signoff.csv. Of the project's own checks, flat timing at
+both periods, power and IR drop, TopMetal2 spacing, the strict antenna deck, the scan
+shift, the four-state check, the top's clock report and the views passed. The partition's
+clock report failed one row at the slow corner::
+
+   skew over all flops (ns)               0.586   <= 0.55  MISS
+
+so ``make signoff`` ended with status 2. The 0.55 ns is the partition's share of the
+0.8 ns skew limit, and flat timing, which judges the limit itself, read 0.586 ns over all
+9,612 flip-flops, because the four taps do not spread. The tree's branches stood
+0.70 ns apart before the balance script, where S11 had 0.35 ns, and 0.43 ns after it. The
+miss stands in signoff/pending (``part_clock_skew``). With the transition limit the base
+layout read +0.14 ns in the flow's report, and the ECO found nothing below its margin but
+the SRAM reads.
+
+The table compares the clean run with release 1.2's (S10 and T17, at 85 MHz). Slack is
+sign-off's, at the slow corner for setup and the worst corner for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S10, T17 (11.76 ns)
+     - S15, T21 at 10 ns
+     - S15, T21 at 11.76 ns
+   * - Partition setup, hold (ns)
+     - +0.960, +0.094
+     - +0.145, +0.035
+     - +1.586, +0.035
+   * - Top setup, hold (ns)
+     - +0.926, +0.138
+     - +0.230, +0.123
+     - +1.990, +0.123
+   * - Flat setup in ``func`` and ``bist`` (ns)
+     - +0.690
+     - +0.186
+     - +1.946
+   * - Flat setup in ``shift`` (ns)
+     - +38.930
+     - +40.230
+     - +40.230
+   * - Flat hold, slow and fast (ns)
+     - +0.045, +0.045
+     - +0.122, +0.041
+     - +0.122, +0.041
+   * - SRAM advance against the mean, slow (ns)
+     - 0.334 to 0.465
+     - 0.604 to 0.714 (0.520 to 0.634 over the capture flops)
+     - same layout
+   * - Insertion, slow and fast (ns)
+     - 2.463, 1.066
+     - 2.699, 1.198
+     - same layout
+   * - Tap spread, slow and fast (ps)
+     - 0, 0
+     - 0, 0
+     - same layout
+   * - Skew, flat, slow and fast (ns)
+     - 0.480, 0.168
+     - 0.586, 0.230
+     - same layout
+   * - Skew inside the partition, slow and fast (ns)
+     - 0.444, 0.166
+     - 0.586 (miss against 0.55), 0.230
+     - same layout
+   * - Partition cells, cell area (um2)
+     - 17,473, 311,335
+     - 17,906, 316,803
+     - same layout
+   * - Top cell area (um2)
+     - 95,862
+     - 96,954
+     - same layout
+   * - Hold buffers, partition and top
+     - 2.9%, 3.0%
+     - 2.3%, 2.8%
+     - same layout
+   * - Workload power, partition and block (mW)
+     - 39.027, 163.385
+     - 46.268, 193.631
+     - 39.346, 164.659
+   * - IR drop summed, VDD and VSS
+     - 0.16%, 0.16%
+     - 0.18%, 0.21%
+     - 
+   * - Grid current, worst segment
+     - 21% of its limit
+     - 27% of its limit (Metal1, VSS)
+     - 
+
+The partition's scan chains came out at 1,091 and 1,092 flops and the top's at 440 each,
+all shifted in order. ``signoff run --release`` on the run's data followed (doc/release.rst).
+
+What was not run: the SRAM's own cycle time at 10 ns, for which its views give no figure
+(review R42), and the 85 MHz grade's SDC views, since ``make views`` writes the views of the
+100 MHz grade. The hand-off Liberty views of the assembled block and the flat reports in
+build/views are timed with the kit's own cell views (revision 0.1.4), not the flow
+platform's copies that sign-off and flat timing read.

@@ -401,3 +401,53 @@ modes and corners.
      - 0
      - 311,690
      - bf1ebcb
+   * - S13
+     - ssc_part
+     - first clean make signoff of release 2.0 at 0b167e1: exchange budgets, ECO timing repair; sign-off at 10 ns and 11.76 ns (fail: the deal input register into classification and xv_out[3])
+     - -0.899
+     - -2.173
+     - +0.051
+     - 0
+     - 0
+     - 310,980
+     - 0b167e1
+   * - T20
+     - ssc_top
+     - the same clean run, top on S13's views; sign-off at 10 ns (fail: antenna on three input nets, levels)
+     - +0.104
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 96,898
+     - 0b167e1
+   * - S14
+     - ssc_part
+     - S13's routed database with slow-path driver sizing in the ECO; sign-off's slack and electrical checks at 10 ns (fail: u_interp, one 309.6 fF driver); not kept
+     - -0.036
+     - -0.036
+     - 
+     - 0
+     - 
+     - 
+     - 714a964
+   * - S15
+     - ssc_part
+     - clean make signoff of release 2.0 at f9d23e6: the partition flow holds every net to 1.0 ns of transition; sign-off at 10 ns and 11.76 ns (pass, both)
+     - +0.145
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 316,803
+     - f9d23e6
+   * - T21
+     - ssc_top
+     - the same clean run, top on S15's views; sign-off at 10 ns and 11.76 ns (pass, both), flat timing at both periods and every project check but the partition's skew share (pass)
+     - +0.230
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 96,954
+     - f9d23e6
