@@ -41,6 +41,12 @@ SDC of both levels reads the one that ``GRADE`` names.
    * - partition output budget, outside the partition
      - 5.5 ns
      - 6.5 ns
+   * - exchange inputs (``xv_in``, ``xa_in``), outside
+     - 5.5 ns
+     - 6.0 ns
+   * - exchange outputs (``xv_out``, ``xa_out``), outside
+     - 5.1 ns
+     - 6.5 ns
    * - input pin to first register (top)
      - 10.0 - 4.7 - 0.35 = 4.95 ns
      - 11.76 - 4.7 - 0.35 = 6.71 ns
@@ -55,7 +61,11 @@ SDC of both levels reads the one that ``GRADE`` names.
      - ``ssc_part``, ``ssc_top``
 
 The partition budgets keep the share of the period that each side of a pin had at
-85 MHz, 51% outside an input and 55% outside an output. The scan and reset pins run
+85 MHz, 51% outside an input and 55% outside an output. The exchange runs from the deal
+input register across the partition to pins at both ends of its inner edge, and from
+those pins to capture flops beside them, so at 100 MHz the sending partition keeps the
+larger share and the crossing keeps the same total (runs S11 and S12 missed ``xv_out`` by
+up to 0.17 ns with 5.5 ns outside). The scan and reset pins run
 straight through the top to its own pins in test, so they keep 6.0 ns and 6.5 ns in both
 grades (review R40).
 
