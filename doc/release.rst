@@ -15,6 +15,9 @@ folder, by ``make signoff``. Files that a release names and that main no longer 
    * - Release
      - Commit to check out
      - Clean run, at commit
+   * - 2.0
+     - f9d23e6, or any later commit of main until the next release
+     - S15 and T21, at f9d23e6
    * - 1.2
      - 8999c23
      - S10 and T17, at e0ad78b
@@ -36,7 +39,11 @@ Release 2.0 is the 100 MHz grade of the block, with the specification's 85 MHz a
 the same layout. Both levels are built again from synthesis at 10.0 ns, and the one set of
 final databases and GDS is signed off at 10.0 ns by ``signoff/ssc_part_100mhz.toml`` and
 ``signoff/ssc_top_100mhz.toml`` and at 11.76 ns by ``signoff/ssc_part.toml`` and
-``signoff/ssc_top.toml``. @@CLEANRUN@@
+``signoff/ssc_top.toml``. Release 2.0 is commit f9d23e6. The clean ``make signoff`` run on
+an empty build folder of a fresh clone of that commit (S15 for the partition, T21 for the
+top, recorded in runs/release_2_0.rst) gave the layouts, the figures in the README and the
+hand-off views that it writes to build/views/. Later commits on main change documents,
+records and runs/signoff.csv only. No tag was set.
 
 Changes from 1.2
 ----------------
@@ -69,6 +76,62 @@ the corners, the uncertainties and derates, the port delays of 4.7 and 5.9 ns, t
 latency of 10 cycles and the 33 cycles a sweep. 2.0 is a drop-in for 1.2 at the block's
 boundary. Its cells, wires and timing are new, so integration must take every view again
 (doc/integration.rst).
+
+Verdicts
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` gave ``SIGNOFF PASS`` in all four configurations.
+``signoff run --release`` then ran on the clean run's data, each into a folder of its own.
+The counts are those that each run printed. In the clean run the ``record`` item writes
+runs/signoff.csv and is not counted, while the release run compares against it and
+counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``signoff run`` in ``make signoff``
+     - ``signoff run --release``
+   * - ``ssc_part_100mhz``
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``ssc_top_100mhz``
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
+   * - ``ssc_part`` (85 MHz)
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``ssc_top`` (85 MHz)
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
+
+Of the project's own checks in the same run, every one passed but one row of the
+partition's clock report: its flip-flops spread 0.586 ns at the slow corner against
+their 0.55 ns share of the skew limit. Flat timing, which judges the 0.8 ns limit, read
+0.586 ns. ``make signoff`` therefore ended with status 2, after 4,866 s.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Where
+   * - The partition's skew against its share
+     - 0.586 ns slow against 0.55 ns; flat 0.586 ns against 0.8 ns
+     - signoff/pending ``part_clock_skew``, runs/release_2_0.rst
+   * - The top's own logic against 58% utilization
+     - 30% of its placeable block, 11.1% of the area that the outline leaves to the top
+     - signoff/pending ``top_utilization``, runs/closure.rst (T12)
+   * - The SRAM's own cycle time at 10 ns
+     - no figure in its views
+     - review R42
+   * - The kit's later cell views (revision 0.1.4)
+     - up to 0.24 ns slower on some partition paths than the platform's copies that
+       sign-off reads; the block's hand-off Liberty views use them
+     - runs/release_2_0.rst
 
 Release 1.2
 ===========

@@ -259,7 +259,9 @@ sign-off's, at the slow corner for setup and the worst corner for hold.
      - 
 
 The partition's scan chains came out at 1,091 and 1,092 flops and the top's at 440 each,
-all shifted in order. ``signoff run --release`` on the run's data followed (doc/release.rst).
+all shifted in order. ``signoff run --release`` on the run's data followed, each
+configuration into a folder of its own, and printed ``SIGNOFF PASS`` for all four: 30
+passed for ``ssc_part_100mhz`` and ``ssc_part``, 31 for ``ssc_top_100mhz`` and ``ssc_top``.
 
 What was not run: the SRAM's own cycle time at 10 ns, for which its views give no figure
 (review R42), and the 85 MHz grade's SDC views, since ``make views`` writes the views of the

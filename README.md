@@ -6,8 +6,9 @@ one of 512 heading-stabilized bins, interpolates each range cell to the bin bear
 classifies clutter over an eight-cell range window and folds the cell into an 8-bit
 history with an attack-decay filter whose gains follow the class. The history of the
 512-bin by 512-cell picture lives in 16 SRAMs, and the updated cells leave on a
-144-bit valid-only stream to the scan converter. The block is built in IHP SG13G2 at
-85 MHz in two levels: the top `ssc_top` and four identical partitions `ssc_part`.
+144-bit valid-only stream to the scan converter. The block is built in IHP SG13G2 in two
+levels, the top `ssc_top` and four identical partitions `ssc_part`, and one layout serves
+two speed grades: 100 MHz (10.0 ns) and the specification's 85 MHz (11.76 ns).
 
 ![The assembled block: four partitions with their SRAMs, the spine of top logic, the clock tree in red and the pins on the south edge](runs/ssc_top_routed.png)
 
@@ -15,82 +16,79 @@ The RTL was frozen at commit 53e0d77, and with it the outline and the south edge
 order, both recorded in doc/spec.rst. The die is 3,751.68 by 2,930.34 um
 (10,993,698 um2), and each partition 1,777.92 by 1,413.72 um. Every RTL change since then
 names its reason (a report, a review finding or a failing test) in its commit. The RTL on
-main holds release 1.2's function (one gain set per partition), which release 1.2 built
-as an ECO on release 1.1's layout. The figures below are release 1.2's, from its own
-commit.
+main holds release 1.2's function (one gain set per partition).
 
-Every figure below comes from one clean `make signoff` run on an empty build folder at
-commit e0ad78b: run S10 for the partition and T17 for the top (runs/release_1_2.rst),
-the ECO's sign-off configurations `signoff/ssc_part_gain_eco.toml` and
-`signoff/ssc_top_gain_eco.toml`. Both levels pass the `signoff` command, which printed
-`SIGNOFF PASS ssc_part_gain_eco` with 30 passed and `SIGNOFF PASS ssc_top_gain_eco` with
-31 passed. That run had `--record`, so the `record` item only wrote runs/signoff.csv. A
-plain `make signoff` with that file present counts it too, one more at each level. All
-of the project's own checks passed on the ECO's data, flat timing across both levels in
-every mode included. One item stands in `signoff/pending`: the top's utilization (30% of
-its placeable block against 58%), so the block is **not signed off** against every
-target of the specification.
+Every figure below comes from one clean `make signoff` run on an empty build folder of a
+fresh clone of commit f9d23e6: run S15 for the partition and T21 for the top
+(runs/release_2_0.rst). Both levels were laid out at 10 ns, and the same databases and
+GDS were signed off four times. The `signoff` command printed `SIGNOFF PASS
+ssc_part_100mhz` and `SIGNOFF PASS ssc_part` with 29 passed each, and `SIGNOFF PASS
+ssc_top_100mhz` and `SIGNOFF PASS ssc_top` with 30 passed each. That run had `--record`,
+so the `record` item only wrote runs/signoff.csv. Of the project's own checks all passed
+but one row of the partition's clock report, its skew of 0.586 ns against its 0.55 ns
+share, so `make signoff` ended with a failure. Two items stand in `signoff/pending`: that
+share and the top's utilization (30% of its placeable block against 58%). The block is
+therefore **not signed off** against every target of the specification, although every
+sign-off configuration passes at both grades.
 
 ## Targets and results
 
-| Target | Limit | Measured (S10, T17) |
-| --- | --- | --- |
-| Setup, slow corner, 5% OCV, extracted | WNS >= 0 | partition +0.960 ns, top +0.926 ns in `func` (+39.166 ns in `shift`) |
-| Hold, slow and fast, extracted | >= 0 | partition +0.094 ns, top +0.138 ns |
-| Flat setup and hold across both levels | >= 0 in every mode | setup +0.690 ns (`shift` +38.930 ns), hold +0.045 ns slow and +0.045 ns fast |
-| Throughput | 33 cycles a full sweep | 33 |
-| Latency, pins to pins | at most 12 cycles | 10 for every beat |
-| Partition utilization | 52% of placeable area | 51.9% at release 1.1's placement (outline frozen); the ECO took 2.0% of the cell area out |
-| Top utilization (own logic) | 58% | 30% of its placeable block, 11.1% of the area the outline leaves to the top (open) |
-| Clock tree | H-tree on TopMetal1 and TopMetal2 | 2,895.9 um of TopMetal1 and 339.1 um of TopMetal2; below them only via stacks and the 7.6 to 10.4 um legs into the partitions' Metal3 pins (the top's database is release 1.1's) |
-| Insertion delay | at most 5.1 ns | 2.463 ns slow, 1.066 ns fast, flat |
-| Tap arrival spread | at most 150 ps, both corners | 0 ps slow, 0 ps fast |
-| Skew over all flip-flops | at most 0.8 ns, flat | 0.480 ns slow, 0.168 ns fast |
-| Skew inside a partition | its 0.55 ns share (doc/spec.rst, Clocking) | 0.444 ns slow, 0.166 ns fast |
-| SRAM clock advance | 0.25 to 0.55 ns slow | 0.334 to 0.465 ns |
-| Reset net | 0.4 ns transition at every reset pin | partition 0.140 ns, top 0.168 ns (slow) |
-| Hold buffers | under 10% of cell area | partition 2.9%, top 3.0% |
-| Static IR drop | 3% summed per rail | 0.16% VDD, 0.16% VSS |
-| Grid current | within the LEF's DC limits | worst segment at 21% of its limit |
-| TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide | no line wider than 5 um |
-| DRC, LVS, antennas | clean | clean at both levels; the stricter antenna deck marks no gate |
-| Scan chains | ten chains shift in order | all ten on the final netlists (partition chains of 1,125 and 1,058 flops) |
-| Control outputs after reset | never unknown | none unknown, patched RTL and final netlists |
-| Bench mutants | sign-off's bars | partition 26 of 30 and 14 of 20 in control logic, top 28 of 30 and 19 of 20 in control logic caught |
-| Coverage | 90% lines and branches | 100%, 100% |
-| Die area | the frozen outline | 10,993,698 um2 (top), 2,513,481 um2 (partition) |
-
-The ECO's own targets stand as goals in the partition's ECO configuration, against
-release 1.1's clean run S9:
-
-| Target | Limit | Measured (S10) |
-| --- | --- | --- |
-| Partition cells | S9's 17,656 less the 68 removed registers and clock gate | 17,473 |
-| Partition cell area | S9's 317,538.144 um2 less their 4,287.427 um2 | 311,334.710 um2 |
-| Cells added | the 109 of the resynthesized cone and the buffers that fanout and long wires need (26) | 135 |
-| Workload power | not above S9's 39.069 mW | 39.027 mW |
+| Target | Limit | 100 MHz grade (S15, T21) | 85 MHz bin, same layout |
+| --- | --- | --- | --- |
+| Period in `func` and `bist` | 10.0 ns, 11.76 ns | 10.0 ns | 11.76 ns |
+| Setup, slow corner, 5% OCV, extracted | WNS >= 0 | partition +0.145 ns, top +0.230 ns | partition +1.586 ns, top +1.990 ns |
+| Hold, slow and fast, extracted | >= 0 | partition +0.035 ns, top +0.123 ns | the same |
+| Flat setup across both levels | >= 0 in every mode | +0.186 ns (`shift` +40.230 ns) | +1.946 ns (`shift` +40.230 ns) |
+| Flat hold across both levels | >= 0 in every mode | +0.122 ns slow, +0.041 ns fast | the same |
+| Throughput | 33 cycles a full sweep | 33 | 33 |
+| Latency, pins to pins | at most 12 cycles | 10 for every beat | 10 |
+| Partition utilization | 52% of placeable area | 51.0% after synthesis with scan flops, 56.1% after placement and repair (outline frozen) | |
+| Top utilization (own logic) | 58% | 30% of its placeable block (open) | |
+| Clock tree | H-tree on TopMetal1 and TopMetal2 | 2,892.5 um of TopMetal1 and 339.1 um of TopMetal2; below them only via stacks and the 7.6 to 10.4 um legs into the partitions' Metal3 pins | |
+| Insertion delay | at most 5.1 ns | 2.699 ns slow, 1.198 ns fast, flat | |
+| Tap arrival spread | at most 150 ps, both corners | 0 ps slow, 0 ps fast | |
+| Skew over all flip-flops | at most 0.8 ns, flat | 0.586 ns slow, 0.230 ns fast | |
+| Skew inside a partition | its 0.55 ns share (doc/spec.rst, Clocking) | 0.586 ns slow (open), 0.230 ns fast | |
+| SRAM clock advance | 0.55 to 1.0 ns slow, 0.40 ns over the capture flops | 0.604 to 0.714 ns, 0.520 to 0.634 ns over the capture flops | |
+| Reset net | 0.4 ns transition at every reset pin | partition 0.187 ns, top 0.172 ns (slow) | |
+| Hold buffers | under 10% of cell area | partition 2.3%, top 2.8% | |
+| Static IR drop | 3% summed per rail | 0.18% VDD, 0.21% VSS at 100 MHz | |
+| Grid current | within the LEF's DC limits | worst segment at 27% of its limit | |
+| TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide | no line wider than 5 um | |
+| DRC, LVS, antennas | clean | clean at both levels; the stricter antenna deck marks no gate | |
+| Scan chains | ten chains shift in order | all ten on the final netlists (partition chains of 1,091 and 1,092 flops) | |
+| Control outputs after reset | never unknown | none unknown, RTL and final netlists | |
+| Bench mutants | sign-off's bars | partition 26 of 30 and 14 of 20 in control logic, top 28 of 30 and 19 of 20 | |
+| Coverage | 90% lines and branches | 100%, 100% | |
+| Workload power | | partition 46.268 mW, block 193.631 mW | partition 39.346 mW, block 164.659 mW |
+| Die area | the frozen outline | 10,993,698 um2 (top), 2,513,481 um2 (partition) | |
 
 Slack is sign-off's, with extracted parasitics and 5% OCV, worst over the modes where no
 mode is named. The top's own sign-off times the partitions through their Liberty views,
-so the flat figures come from the project's own script. The SRAM views are the kit's own
-at each corner. runs/signoff.csv holds the run's figures of both levels.
+so the flat figures come from the project's own script, which reads the same Liberty
+files as sign-off, the flow platform's copies of the kit's views at each corner. runs/signoff.csv holds
+the run's figures of all four configurations.
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 is commit e0ad78b, whose clean run S10 and T17 gave every figure above. Each
-partition keeps one gain set where release 1.1 kept two (review finding R15; the
-specification's Gains section shows why the second set served no function). It was
-built as an ECO on release 1.1's routed partition, with the RTL change as a patch that
-make applied to a copy. That patch and its bench patch are now part of `rtl/` and `tb/`,
-so the ECO and its sign-off configurations are gone from main. Each release is rebuilt
-from its own commit, in a fresh clone with an empty build folder:
+Release 2.0 is commit f9d23e6, whose clean run S15 and T21 gave every figure above. It is
+the 100 MHz grade of release 1.2: the same function, ports, pins, pin order and outline,
+built again from synthesis at 10 ns, with the specification's 85 MHz as a bin that the
+same databases pass. The grade files in `constraints/grades` set the period and the
+partition's port budgets once for every mode's SDC. The SRAM clocks are built 0.7 ns
+ahead of the registers for the read at 10 ns, the top's clock padding takes the
+partition's measured latency, the partition's flow holds every net to 1.0 ns of
+transition, and the ECO stage repairs setup and hold on its own slow-corner extraction.
+No RTL change was needed. `signoff run --release` on the run's data printed `SIGNOFF PASS` for all four configurations (30 passed for each partition configuration, 31 for each top configuration).
+doc/release.rst gives every release.
+
+Each release is rebuilt from its own commit, in a fresh clone with an empty build folder:
 
 | Release | Commit | Rebuild |
 | --- | --- | --- |
+| 2.0 | f9d23e6 | `make signoff` |
 | 1.2 | 8999c23 (clean run at e0ad78b) | `git checkout 8999c23 && make signoff` (release 1.1's databases, the ECO and both ECO sign-offs) |
 | 1.1 | a307ad2 (clean run at f2307b7) | `git checkout a307ad2 && make signoff` |
-
-doc/release.rst gives every release.
 
 ## Using the repository
 
@@ -104,33 +102,39 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's own tests and the occupancy search, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the partition
-flow through placement with the floorplan and scan check (which must also fail on the
-unstitched floorplan database), and `signoff run --early` on the placed partition and
-the top's synthesized netlist.
+lock,design,bench,coverage,mutants` of both 100 MHz configurations and `--only
+lock,design,bench` of both 85 MHz ones, the partition flow through placement at 10 ns
+with the floorplan and scan check (which must also fail on the unstitched floorplan
+database), and `signoff run --early` on the placed partition and the top's synthesized
+netlist.
 
 Other targets: `make vectors` regenerates the bench vectors from the model, `make bench`
 runs the bench in Verilator outside sign-off, `make entries` builds the partition at 4
 and 8 in-flight entries and plays the same-bin run, and `make part-place`, `make
 top-place`, `make part-timing` and `make top-timing` lay out and time each level
-through placement.
+through placement. `GRADE` (100mhz by default, or 85mhz) names the grade file that every
+SDC reads.
 
-`make signoff` builds both levels from the RTL to GDS, electrical ECOs included
-(`part-eco`, `top-eco`), runs `signoff` on both configurations and then the project's
-own checks: the clock figures of each level (`part-clock`, `top-clock`), flat timing
-across both levels (`flat-timing`), IR drop summed per rail and grid current
-(`power-check`), the TopMetal2 spacing rule (`tm2-check`), the kit's antenna deck in its
-stricter form on the assembled GDS (`antenna-strict`), a shift through every scan chain
-(`scan-check`) and the four-state reset check (`xcheck`), and last writes the hand-off
-views to build/views (`views`). It prints each step's wall time and runs outside CI.
-Every step runs, and the target fails if any of them fails. `SIGNOFF_ARGS=--record`
-records the run's figures in runs/signoff.csv for sign-off's record check.
+`make signoff` builds both levels from the RTL to GDS at 10 ns, electrical and timing
+ECOs included (`part-eco`, `top-eco`), and runs `signoff` on all four configurations on
+the same databases: `ssc_part_100mhz`, `ssc_top_100mhz`, `ssc_part` and `ssc_top`. Then
+come the project's own checks: the clock figures of each level (`part-clock`,
+`top-clock`), flat timing across both levels at 10 ns and at 11.76 ns (`flat-timing`,
+and again with `GRADE=85mhz`), IR drop summed per rail and grid current from the
+workload at 100 MHz (`power-check`), the TopMetal2 spacing rule (`tm2-check`), the kit's
+antenna deck in its stricter form on the assembled GDS (`antenna-strict`), a shift
+through every scan chain (`scan-check`) and the four-state reset check (`xcheck`), and
+last the hand-off views in build/views (`views`). The steps run as a graph, three at a
+time, so that the sign-off runs overlap each other and the top's layout. Each step
+leaves its log and verdict in build/steps, every step whose layout exists runs, and the
+target fails if any of them fails. It runs outside CI. `SIGNOFF_ARGS=--record` records
+the run's figures in runs/signoff.csv for sign-off's record check.
 
-`make views` writes the hand-off views to build/views/ from its final data: the GDS of
+`make views` writes the hand-off views to build/views/ from the final data: the GDS of
 the partition, of the top with empty partition cells and of the assembled block, the
 LEF of both, Liberty of both at the slow, typical and fast corners, both netlists, both
-levels' SPEF at each corner, stand-alone SDC of both levels for every mode, and the flat
-timing and tap-arrival reports. doc/integration.rst names each file.
+levels' SPEF at each corner, stand-alone SDC of both levels for every mode at 10 ns, and
+the flat timing and tap-arrival reports. doc/integration.rst names each file.
 
 ## Repository
 
@@ -139,19 +143,30 @@ timing and tap-arrival reports. doc/integration.rst names each file.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking bench, the SRAM simulation model and the vectors |
 | `model/` | the reference model, the vector generator and the occupancy search |
-| `constraints/` | SDC per level and mode, and the flows' own SDC |
+| `constraints/` | SDC per level and mode, the flows' own SDC and the grade files |
 | `flow/` | ORFS configurations and hooks of both levels |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `designs/` | the partition's design description |
+| `designs/` | the partition's design description and those of the 100 MHz grade |
 | `doc/` | specification, interface, integration notes, verification, design review and release notes |
 | `runs/` | the run table, run records and layout pictures |
 | `tests/` | the project's own checks |
 
 ## Open items
 
+- The partition's flip-flops spread 0.586 ns at the slow corner against their 0.55 ns
+  share of the skew limit. Flat timing over the whole block reads 0.586 ns, within the
+  0.8 ns limit, because the taps do not spread (signoff/pending `part_clock_skew`).
 - The top's own logic fills 30% of its placeable block against 58%. Every layout at 58%
   overflowed global routing at the block's south edge, where the pin wires arrive, the
   port strip of T12 too (runs/closure.rst).
 - The top's `antenna` check does not cover wires that end on a partition's gates, since
   the partition's abstract has no antenna figures. A diode stands beside every such pin,
-  and the stricter deck on the assembled GDS marks nothing in T17.
+  and the stricter deck on the assembled GDS marks nothing in T21. In the first clean run
+  (T20) three of the top's own input nets broke the rule in sign-off and the strict deck.
+- Nothing checks the SRAM's own cycle time at 10 ns, for which its views give no figure
+  (review R42).
+- The kit's own later release of the cell views (revision 0.1.4) reads some partition
+  paths up to 0.24 ns slower than the flow platform's copies (0.1.3) that sign-off, the
+  flow and flat timing read. The block's hand-off Liberty views and the flat reports in
+  build/views are made with the kit's release.
+- `make views` writes the SDC views of the 100 MHz grade only.
