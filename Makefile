@@ -59,7 +59,7 @@ SIGNOFF_THREADS ?= 4
 STEPS = build/steps
 SIGNOFF_STEPS = part-layout part-views top-layout part-signoff-100 part-signoff-85 top-signoff-100 \
   top-signoff-85 part-clock top-clock top-picture flat-timing flat-timing-85 power-check tm2-check \
-  antenna-strict scan-check xcheck views
+  antenna-strict spare-check scan-check xcheck views
 
 signoff:
 	mkdir -p $(STEPS)
@@ -103,6 +103,8 @@ $(STEPS)/tm2-check.status: $(STEPS)/top-layout.status
 	$(call step,tm2-check,$(MAKE) -j1 --no-print-directory tm2-check)
 $(STEPS)/antenna-strict.status: $(STEPS)/top-layout.status
 	$(call step,antenna-strict,$(MAKE) -j1 --no-print-directory antenna-strict)
+$(STEPS)/spare-check.status: $(STEPS)/top-layout.status
+	$(call step,spare-check,$(MAKE) -j1 --no-print-directory spare-check)
 $(STEPS)/flat-timing-85.status: $(STEPS)/part-signoff-85.status $(STEPS)/top-signoff-85.status
 	$(call step,flat-timing-85,$(MAKE) -j1 --no-print-directory flat-timing GRADE=85mhz CHECKS_BUILD=$(CHECKS_BUILD)/85mhz)
 

@@ -1257,6 +1257,129 @@ for its hold repair, and the top's registers are padded to the partitions' mean
 register arrival as flat timing measures it. Flat timing across both levels is the
 judge of every crossing.
 
+Spare cells
+===========
+
+Both levels carry clusters of spare cells, so that a late fix can be made in metal only
+once the base layers are fixed. Such a fix keeps every layer below Metal1 exactly as it
+is, Cont included: the wells, ``Activ``, ``GatPoly``, the implants and ``Cont``. It may
+change Metal1 and everything above it, which in the partition means Metal1 to Metal5
+and their vias (TopMetal1 carries only the grid there), and at the top Metal1 to
+TopMetal2. A fix takes the spares nearest to the logic it changes, takes their inputs
+off the cluster's tie and wires them in.
+
+Cluster
+-------
+
+Every cluster holds the same 15 cells, taken from the cells that the design already
+uses, in three rows of about 17 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register bit, a scan flop with reset like every flop of the design
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - a changed condition, or with an inverter an AND or OR term
+   * - ``sg13g2_inv_1``
+     - 2
+     - an inverted signal or polarity
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - AND-OR and OR-AND terms, the most common complex gates of the netlist
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select between two sources, such as a bypass
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - a compare or a conditional inversion, one bit of an adder
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repeater on a new long wire, or a hold delay
+   * - ``sg13g2_tielo``
+     - 1
+     - the cluster's tie
+
+A cluster takes 51.84 um of row and 195.96 um² of cell area.
+
+Amount and pitch
+----------------
+
+The amount is 1.5% of each level's standard-cell area in release 2.0 (runs S18 and
+T22). The partition had 316,112 um², so 1.5% is 4,742 um² or 24 clusters (4,703 um²,
+1.49%). The top had 96,662 um², so 1.5% is 1,450 um² or 7 clusters (1,372 um², 1.42%).
+
+The partition's logic lies in the band and the column, whose rows cover 490,345 um².
+Spread evenly, each of the 24 clusters serves 20,431 um², a square of 143 um, whose
+farthest point is one pitch (143 um, Manhattan) from the centre. The band is only
+150 um high and the column 187 um wide, so the areas come out oblong, and we allow
+170 um. The top's logic lies in the spine's placeable block, 175.7 um wide and about
+1,440 um long. Seven clusters along it are about 206 um apart, so the farthest cell
+is about 103 + 88 = 191 um from its cluster, more where the dense middle of the block
+draws the clusters together. We allow 250 um.
+
+The distance is measured from every logic cell to the nearest cluster centre. Buffers,
+delay cells, tie cells, diodes, fillers and the clock tree are left out, because a
+logic fix does not take a spare for them.
+
+Placement and connections
+-------------------------
+
+The spares are placed by ``flow/common/spare_cells.tcl`` right after global placement,
+before the scan chains are stitched and the reset tree is built. The cluster centres
+come from the placed cells: the first is the cell nearest the logic's centroid, each
+further one the cell farthest from all centres so far, and then every centre moves to
+the mean of the cells nearest to it, with Manhattan distances. The clusters are
+numbered from the south-west, in 100 um bands from south to north. The cells of each
+cluster go on the free sites nearest its centre, clear of blockages and fixed cells,
+and are placed FIRM, so that detailed placement, repair and the clock tree leave them
+where they are. At the top the clusters stay within the placeable block and 40 um
+clear of the places of the H-tree's centre, branch and tap buffers.
+
+Every gate input and the flop's ``D`` are tied low by the cluster's ``sg13g2_tielo``,
+and every gate output stays unconnected. The gates, the tie cells and the tie nets are
+``dont_touch``, so that no repair sizes, buffers or removes them. The flops are not,
+because the clock tree step cannot connect a ``dont_touch`` flop. Their FIRM placement
+holds them, and the spare check confirms their cell on the final database.
+
+A spare flop is clocked, reset and scanned like its neighbours. ``CLK`` is on the
+level's ungated clock (``clk`` in the partition, the register branch at the top), so
+that a new register bit needs no clock wiring. ``RESET_B`` is on the level's reset
+net, the net on most reset pins (behind the ``rst_n`` input buffer in the partition,
+behind the synchronizer's multiplexer at the top), so that the bit resets with the rest.
+``SCE`` is on ``scan_en``, and the chains take the spare flops by location like every
+other flop, so full scan holds. The partition's chains hold 1,103 and 1,104 flops,
+the top's 443 and 444. A spare flop's ``D`` is constant, so no functional path ends
+there, and its scan path is timed in shift like every other. No timing exception is
+added for the spares.
+
+Names and queries
+-----------------
+
+A spare is named ``spare_NN_KIND_I``: the cluster number, the cell's kind and its
+number within the cluster, such as ``spare_07_nand2_1``. The tie is ``spare_NN_tielo``
+on the net ``spare_NN_tie``. An ECO finds every spare of a kind with
+``get_cells spare_*_mux2_*`` and a whole cluster with ``get_cells spare_07_*``, and
+picks the cluster whose centre is nearest to the cells it changes.
+
+Checks
+------
+
+``make spare-check`` reads both levels' final databases. It counts the spares by kind
+and cluster, finds each one FIRM and of its planned cell, gives their share of the
+cell area (1% to 2%), measures the largest distance to a cluster against the limit
+above, and finds every spare input on its cluster's tie, every gate output unloaded, a
+flop's ``Q`` loaded only by scan inputs, and ``CLK``, ``RESET_B``, ``SCE`` and ``SCD``
+of every spare flop driven. It must first fail on a copy of the partition in which one
+spare gate drives another. The floorplan check in CI holds the count and the distance
+on the placed partition.
+
 Power grid
 ==========
 

@@ -32,7 +32,7 @@ POWER_PART ?= $(SIGNOFF_OUT)/$(PART_SIGNOFF_NAME)
 # TopMetal2 spacing of wide lines, on the top's GDS with the partitions in it
 TM2_GDS ?= $(CHECKS_REPO)/build/ssc_top/results/ihp-sg13g2/ssc_top/eco/6_final.gds
 
-.PHONY: xcheck scan-check flat-timing power-check tm2-check antenna-strict
+.PHONY: xcheck scan-check flat-timing power-check tm2-check antenna-strict spare-check
 
 xcheck:
 	status=0; \
@@ -55,6 +55,25 @@ flat-timing:
 
 power-check:
 	$(CHECKS_REPO)/tests/power/run.sh $(POWER_TOP) $(POWER_PART)
+
+# Spare cells of both levels on their final databases. A copy of the partition's in which
+# one spare gate drives another must fail first.
+SPARE_PART_DB ?= $(CHECKS_REPO)/build/ssc_part/results/ihp-sg13g2/ssc_part/eco/6_final.odb
+SPARE_TOP_DB ?= $(CHECKS_REPO)/build/ssc_top/results/ihp-sg13g2/ssc_top/eco/6_final.odb
+SPARE_CHECK = $(PART_OPENROAD) -python -exit -no_splash $(CHECKS_REPO)/tests/spares/check.py
+
+spare-check:
+	mkdir -p $(CHECKS_BUILD)/spares
+	$(PART_OPENROAD) -python -exit -no_splash $(CHECKS_REPO)/tests/spares/make_case.py $(SPARE_PART_DB) \
+	  $(CHECKS_BUILD)/spares/miswired.odb
+	! $(SPARE_CHECK) --config $(CHECKS_REPO)/flow/ssc_part/config.mk $(CHECKS_BUILD)/spares/miswired.odb \
+	  > $(CHECKS_BUILD)/spares/bad_input.log 2>&1
+	grep -q '^FAIL spare inputs tied: 1 ' $(CHECKS_BUILD)/spares/bad_input.log
+	grep -q '^FAIL spare outputs unloaded: 1 ' $(CHECKS_BUILD)/spares/bad_input.log
+	status=0; \
+	$(SPARE_CHECK) --config $(CHECKS_REPO)/flow/ssc_part/config.mk $(SPARE_PART_DB) || status=1; \
+	$(SPARE_CHECK) --config $(CHECKS_REPO)/flow/ssc_top/config.mk $(SPARE_TOP_DB) || status=1; \
+	exit $$status
 
 # the hand-made bad layout must fail before the real one is judged
 tm2-check:

@@ -104,6 +104,10 @@ export GLOBAL_PLACEMENT_ARGS = -overflow 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+# 7 spare clusters, 1.4% of release 2.0's cell area, about 205 um apart along the block
+include $(TOP_COMMON)/spares.mk
+export SPARE_CLUSTERS = 7
+export SPARE_DISTANCE_LIMIT = 250
 # The reset tree is built on the global placement, before repair_design sizes the rest.
 export PRE_RESIZE_TCL = $(TOP_COMMON)/reset_tree.tcl
 # clock tree: the scripted H-tree (clock_htree.tcl) places the root, centre and tap

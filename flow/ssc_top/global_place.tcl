@@ -1,4 +1,4 @@
-# ssc_top after global placement: scan chains 8 and 9, then the guard
+# ssc_top after global placement: spare cells, scan chains 8 and 9, then the guard
 
 set block [ord::get_db_block]
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
@@ -27,7 +27,27 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Spare cells go over the logic in the placeable block, 40 um clear of the places where
+# the clock tree step puts its centre, branch and tap buffers (clock_htree.tcl): at the
+# die's middle height on the mean of the partitions' clock pins, and beside each clock pin.
+set ::spare_reserved {}
+set pin_xs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [[$inst findITerm clk] getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    lappend pin_xs $x
+    lappend ::spare_reserved [list [expr {$x - 40}] [expr {$y - 40}] [expr {$x + 40}] [expr {$y + 40}]]
+  }
+}
+set x [expr {[tcl::mathop::+ {*}$pin_xs] / [llength $pin_xs]}]
+set y [ord::dbu_to_microns [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]]
+lappend ::spare_reserved [list [expr {$x - 40}] [expr {$y - 40}] [expr {$x + 40}] [expr {$y + 40}]]
+
+set ::spare_region [lmap value [list $block_west $block_south $block_east $block_north] {ord::dbu_to_microns $value}]
 set common [file normalize [file join [file dirname [info script]] .. common]]
+source $common/spare_cells.tcl
 source $common/scan_stitch.tcl
 
 # The stitch puts its port buffers beside the scan pins, out of the legalizer's reach;

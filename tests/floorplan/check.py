@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed ssc_part database to the floorplan and scan targets of its flow.
+"""Holds a placed ssc_part database to the floorplan, scan and spare cell targets of its flow.
 
 Run with OpenROAD's Python from the repository root:
     openroad -python -exit tests/floorplan/check.py build/ssc_part/results/ihp-sg13g2/ssc_part/base/3_place.odb
@@ -15,6 +15,8 @@ import sys
 import odb
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests" / "spares"))
+import check as spares  # noqa: E402
 CONFIG = ROOT / "flow" / "ssc_part" / "config.mk"
 
 TARGET_UTILIZATION = 52.0
@@ -347,6 +349,7 @@ def main():
     check_pins(placed)
     check_layers(placed, settings)
     check_scan(placed, settings)
+    spares.check_plan(placed, spares.read_settings(spares.SPARE_SETTINGS, args.config), report)
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")
