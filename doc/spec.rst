@@ -1366,7 +1366,9 @@ A spare is named ``spare_NN_KIND_I``: the cluster number, the cell's kind and it
 number within the cluster, such as ``spare_07_nand2_1``. The tie is ``spare_NN_tielo``
 on the net ``spare_NN_tie``. An ECO finds every spare of a kind with
 ``get_cells spare_*_mux2_*`` and a whole cluster with ``get_cells spare_07_*``, and
-picks the cluster whose centre is nearest to the cells it changes.
+picks the cluster whose centre is nearest to the cells it changes. It first lifts
+``dont_touch`` from the spares it takes and from their tie net, since OpenDB refuses to
+reconnect them otherwise.
 
 Checks
 ------

@@ -20,6 +20,7 @@ if driver is None or load is None:
 # a new net from the NOR's output to one NAND input, which leaves its tie
 for inst in (driver, load):
     inst.setDoNotTouch(False)
+load.findITerm("A").getNet().setDoNotTouch(False)
 net = odb.dbNet_create(block, "spare_case_net")
 driver.findITerm("Y").connect(net)
 load.findITerm("A").disconnect()
