@@ -13,19 +13,20 @@ import time
 
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
+# Timing reads the Liberty files that sign-off reads: the flow platform's copies of the
+# cell views (release 0.1.3), and the kit's SRAM views. Sign-off repairs the unit of
+# A_DOUT's max_capacitance in the platform's SRAM copies, which leaves them the kit's files
+# byte for byte.
+PLATFORM_CELLS = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
 KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-CELLS = KIT / "sg13g2_stdcell" / "lib"
 SRAM = KIT / "sg13g2_sram" / "lib"
 CORNERS = {
-    "slow": {"spef": "slow_1p08V_125C.spef",
-             "libs": [CELLS / "sg13g2_stdcell_slow_1p08V_125C.lib",
-                      SRAM / "RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib"]},
-    "typ": {"spef": "typ_1p20V_25C.spef",
-            "libs": [CELLS / "sg13g2_stdcell_typ_1p20V_25C.lib",
-                     SRAM / "RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib"]},
-    "fast": {"spef": "fast_1p32V_m40C.spef",
-             "libs": [CELLS / "sg13g2_stdcell_fast_1p32V_m40C.lib",
-                      SRAM / "RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib"]},
+    "slow": {"spef": "slow_1p08V_125C.spef", "cells": "sg13g2_stdcell_slow_1p08V_125C.lib",
+             "sram": "RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib"},
+    "typ": {"spef": "typ_1p20V_25C.spef", "cells": "sg13g2_stdcell_typ_1p20V_25C.lib",
+            "sram": "RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib"},
+    "fast": {"spef": "fast_1p32V_m40C.spef", "cells": "sg13g2_stdcell_fast_1p32V_m40C.lib",
+             "sram": "RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib"},
 }
 MODES = ["func", "bist", "shift"]
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
@@ -73,11 +74,28 @@ def arguments():
     return args
 
 
+def libraries(corner):
+    return [PLATFORM_CELLS / CORNERS[corner]["cells"], SRAM / CORNERS[corner]["sram"]]
+
+
+def cell_release(path):
+    """The revision in a Liberty file's header, or None."""
+    try:
+        with open(path, errors="replace") as stream:
+            for _, line in zip(range(100), stream):
+                found = re.search(r'revision\s*:\s*"\$Revision:\s*([\w.]+)\s*\$"', line)
+                if found:
+                    return found.group(1)
+    except OSError:
+        pass
+    return None
+
+
 def inputs_missing(args, corners, modes):
     needed = [args.top_netlist, args.part_netlist, args.partition_sdc]
     needed += [args.constraints / f"{mode}.sdc" for mode in modes]
     for corner in corners:
-        needed += CORNERS[corner]["libs"]
+        needed += libraries(corner)
         needed += [folder / CORNERS[corner]["spef"] for folder in (args.top_parasitics, args.part_parasitics)]
     return [str(path) for path in needed if not path.is_file() or path.stat().st_size == 0]
 
@@ -106,7 +124,7 @@ def session(name, script, environment, log, timeout):
 
 def design_environment(args, corner):
     setting = CORNERS[corner]
-    return {"VIEWS_LIBS": " ".join(str(lib) for lib in setting["libs"]),
+    return {"VIEWS_LIBS": " ".join(str(lib) for lib in libraries(corner)),
             "VIEWS_TOP_NETLIST": str(args.top_netlist),
             "VIEWS_PART_NETLIST": str(args.part_netlist),
             "VIEWS_TOP_SPEF": str(args.top_parasitics / setting["spef"]),
@@ -284,8 +302,10 @@ def table(header, rows):
 
 
 def source_lines(args):
+    cells = libraries("slow")[0]
     return [f"Netlists: {args.top_netlist}, {args.part_netlist}",
             f"Parasitics: {args.top_parasitics}, {args.part_parasitics} (per corner)",
+            f"Liberty: {cells.parent}, cell release {cell_release(cells) or 'unknown'}, SRAM views from {SRAM}",
             f"Constraints: {args.constraints}/{{func,bist,shift}}.sdc, budgets from {args.partition_sdc}",
             f"Written by flow/views/flat_views.py reports on {datetime.datetime.now():%Y-%m-%d %H:%M}."]
 
