@@ -1,4 +1,5 @@
-# ssc_top with its four partitions, flat, on one corner's libraries and parasitics
+# ssc_top with its four partitions, flat, or ssc_part alone (VIEWS_DESIGN), on one
+# corner's libraries and parasitics
 
 set partitions {u_part0 u_part1 u_part2 u_part3}
 
@@ -7,13 +8,27 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {VIEWS_LIBS VIEWS_TOP_NETLIST VIEWS_PART_NETLIST VIEWS_TOP_SPEF VIEWS_PART_SPEF} {
+set design ssc_top
+if {[info exists ::env(VIEWS_DESIGN)] && $::env(VIEWS_DESIGN) ne ""} {
+  set design $::env(VIEWS_DESIGN)
+}
+if {$design ni {ssc_top ssc_part}} {
+  fail "VIEWS_DESIGN is $design, not ssc_top or ssc_part"
+}
+set needed {VIEWS_LIBS VIEWS_PART_NETLIST VIEWS_PART_SPEF}
+if {$design eq "ssc_top"} {
+  lappend needed VIEWS_TOP_NETLIST VIEWS_TOP_SPEF
+}
+foreach name $needed {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
-foreach path [concat $::env(VIEWS_LIBS) $::env(VIEWS_TOP_NETLIST) $::env(VIEWS_PART_NETLIST) \
-                $::env(VIEWS_TOP_SPEF) $::env(VIEWS_PART_SPEF)] {
+set inputs [concat $::env(VIEWS_LIBS) $::env(VIEWS_PART_NETLIST) $::env(VIEWS_PART_SPEF)]
+if {$design eq "ssc_top"} {
+  lappend inputs $::env(VIEWS_TOP_NETLIST) $::env(VIEWS_TOP_SPEF)
+}
+foreach path $inputs {
   if {![file readable $path] || [file size $path] == 0} {
     fail "input: cannot read $path"
   }
@@ -25,26 +40,34 @@ foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(VIEWS_PART_NETLIST)
-read_verilog $::env(VIEWS_TOP_NETLIST)
-if {![link_design ssc_top]} {
-  fail "link: ssc_top does not link"
+if {$design eq "ssc_top"} {
+  read_verilog $::env(VIEWS_TOP_NETLIST)
 }
-foreach instance $partitions {
-  set cells [get_cells -quiet $instance]
-  if {[llength $cells] != 1 || [get_property $cells ref_name] ne "ssc_part"} {
-    fail "link: $instance is not an instance of ssc_part"
-  }
-  if {[llength [get_cells -quiet $instance/*]] == 0} {
-    fail "link: $instance is empty, the partition netlist did not link into it"
+if {![link_design $design]} {
+  fail "link: $design does not link"
+}
+if {$design eq "ssc_top"} {
+  foreach instance $partitions {
+    set cells [get_cells -quiet $instance]
+    if {[llength $cells] != 1 || [get_property $cells ref_name] ne "ssc_part"} {
+      fail "link: $instance is not an instance of ssc_part"
+    }
+    if {[llength [get_cells -quiet $instance/*]] == 0} {
+      fail "link: $instance is empty, the partition netlist did not link into it"
+    }
   }
 }
 
 # parasitics
 sta::redirect_string_begin
-foreach instance $partitions {
-  read_spef -path $instance $::env(VIEWS_PART_SPEF)
+if {$design eq "ssc_top"} {
+  foreach instance $partitions {
+    read_spef -path $instance $::env(VIEWS_PART_SPEF)
+  }
+  read_spef $::env(VIEWS_TOP_SPEF)
+} else {
+  read_spef $::env(VIEWS_PART_SPEF)
 }
-read_spef $::env(VIEWS_TOP_SPEF)
 set spef_log [sta::redirect_string_end]
 if {[regexp -line {^(Warning|Error).*} $spef_log first]} {
   fail "parasitics: [regexp -all -line {^(Warning|Error)} $spef_log] warnings from read_spef, first: $first"

@@ -9,6 +9,7 @@ import pathlib
 import re
 import subprocess
 import sys
+import textwrap
 import time
 
 HERE = pathlib.Path(__file__).resolve().parent
@@ -16,9 +17,10 @@ ROOT = HERE.parents[1]
 # Timing reads the Liberty files that sign-off reads: the flow platform's copies of the
 # cell views (release 0.1.3), and the kit's SRAM views. Sign-off repairs the unit of
 # A_DOUT's max_capacitance in the platform's SRAM copies, which leaves them the kit's files
-# byte for byte.
+# byte for byte. The library margin reads the kit's own later cell release (0.1.4).
 PLATFORM_CELLS = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
 KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+KIT_CELLS = KIT / "sg13g2_stdcell" / "lib"
 SRAM = KIT / "sg13g2_sram" / "lib"
 CORNERS = {
     "slow": {"spef": "slow_1p08V_125C.spef", "cells": "sg13g2_stdcell_slow_1p08V_125C.lib",
@@ -55,7 +57,7 @@ EXPLAINED = re.compile(r"^(constant [01]|tied [01]|unloaded|case analysis|false 
 
 def arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("target", choices=["reports", "liberty"])
+    parser.add_argument("target", choices=["reports", "liberty", "margin"])
     parser.add_argument("--out", required=True, type=pathlib.Path, help="views folder")
     parser.add_argument("--top-netlist", required=True, type=pathlib.Path)
     parser.add_argument("--part-netlist", required=True, type=pathlib.Path)
@@ -65,6 +67,7 @@ def arguments():
     parser.add_argument("--partition-sdc", required=True, type=pathlib.Path)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session may take")
+    parser.add_argument("--grades", nargs="+", default=[], help="grades of the library margin")
     args = parser.parse_args()
     for name in ("out", "top_netlist", "part_netlist", "top_parasitics", "part_parasitics",
                  "constraints", "partition_sdc"):
@@ -74,8 +77,8 @@ def arguments():
     return args
 
 
-def libraries(corner):
-    return [PLATFORM_CELLS / CORNERS[corner]["cells"], SRAM / CORNERS[corner]["sram"]]
+def libraries(corner, cells=PLATFORM_CELLS):
+    return [cells / CORNERS[corner]["cells"], SRAM / CORNERS[corner]["sram"]]
 
 
 def cell_release(path):
@@ -91,11 +94,11 @@ def cell_release(path):
     return None
 
 
-def inputs_missing(args, corners, modes):
+def inputs_missing(args, corners, modes, cells=PLATFORM_CELLS):
     needed = [args.top_netlist, args.part_netlist, args.partition_sdc]
     needed += [args.constraints / f"{mode}.sdc" for mode in modes]
     for corner in corners:
-        needed += libraries(corner)
+        needed += libraries(corner, cells)
         needed += [folder / CORNERS[corner]["spef"] for folder in (args.top_parasitics, args.part_parasitics)]
     return [str(path) for path in needed if not path.is_file() or path.stat().st_size == 0]
 
@@ -122,9 +125,10 @@ def session(name, script, environment, log, timeout):
     return text, problems
 
 
-def design_environment(args, corner):
+def design_environment(args, corner, cells=PLATFORM_CELLS, design="ssc_top"):
     setting = CORNERS[corner]
-    return {"VIEWS_LIBS": " ".join(str(lib) for lib in libraries(corner)),
+    return {"VIEWS_LIBS": " ".join(str(lib) for lib in libraries(corner, cells)),
+            "VIEWS_DESIGN": design,
             "VIEWS_TOP_NETLIST": str(args.top_netlist),
             "VIEWS_PART_NETLIST": str(args.part_netlist),
             "VIEWS_TOP_SPEF": str(args.top_parasitics / setting["spef"]),
@@ -139,19 +143,26 @@ def run_all(jobs, count):
 
 
 # budgets
-def partition_budgets(path):
-    """{port pattern: {"direction", "max", "min"}} from partition.sdc, with the budgets of the
-    grade in GRADE (constraints/grades), and problems."""
+def grade_values(name):
+    """{variable: value} that constraints/grades/NAME.tcl sets, and problems."""
     values = {}
-    budgets = {}
-    problems = []
-    grade = ROOT / "constraints" / "grades" / f"{os.environ.get('GRADE', '')}.tcl"
+    grade = ROOT / "constraints" / "grades" / f"{name}.tcl"
     if not grade.is_file():
-        return budgets, [f"input: no grade file {grade} (GRADE is {os.environ.get('GRADE')!r})"]
+        return values, [f"input: no grade file {grade} (grade {name!r})"]
     for line in grade.read_text().splitlines():
         found = re.match(r"^set\s+(\w+)\s+([-\d.]+)\s*$", line.strip())
         if found:
             values[found.group(1)] = float(found.group(2))
+    return values, []
+
+
+def partition_budgets(path):
+    """{port pattern: {"direction", "max", "min"}} from partition.sdc, with the budgets of the
+    grade in GRADE (constraints/grades), and problems."""
+    budgets = {}
+    values, problems = grade_values(os.environ.get("GRADE", ""))
+    if problems:
+        return budgets, problems
     delay = re.compile(r"^set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+(\$\w+|[-\d.]+)\s+"
                        r"\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$")
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -480,10 +491,129 @@ def liberty(args):
     return problems
 
 
+# library margin
+MARGIN_MODES = ["func", "bist"]
+LEVELS = {"ssc_part": "ssc_part alone", "ssc_top": "ssc_top flat"}
+
+
+def parse_margin(name, text):
+    """(period, slack, negative endpoints, start, end) of one margin session, and problems."""
+    number = r"-?\d+\.\d+"
+    lines = [line.split("\t") for line in text.splitlines() if line.startswith("MARGIN")]
+    if len(lines) != 1:
+        return None, [f"{name}: {len(lines)} figure lines, not one"]
+    fields = lines[0]
+    if len(fields) != 6 or not re.fullmatch(number, fields[1]) or not re.fullmatch(number, fields[2]) \
+            or not fields[3].isdigit() or not all(fields[4:]):
+        return None, [f"{name}: unparsed line: {' '.join(fields)}"]
+    return (float(fields[1]), float(fields[2]), int(fields[3]), fields[4], fields[5]), []
+
+
+def margin(args):
+    out = args.out / "reports"
+    paths = out / "margin"
+    logs = out / "logs"
+    paths.mkdir(parents=True, exist_ok=True)
+    logs.mkdir(parents=True, exist_ok=True)
+    summary = out / "library_margin.txt"
+    for stale in [summary, *paths.glob("*.rpt"), *logs.glob("margin_*.log")]:
+        stale.unlink(missing_ok=True)
+
+    problems = [f"input: cannot read {path}" for path in inputs_missing(args, ["slow"], MARGIN_MODES, KIT_CELLS)]
+    problems += [f"input: cannot read {path}" for mode in MARGIN_MODES
+                 for path in [args.partition_sdc.parent / f"{mode}.sdc"] if not path.is_file()]
+    if not args.grades:
+        problems.append("input: no grade given (--grades)")
+    periods = {}
+    for grade in args.grades:
+        values, found = grade_values(grade)
+        problems += found
+        if not found and "period" not in values:
+            problems.append(f"input: constraints/grades/{grade}.tcl sets no period")
+        periods[grade] = values.get("period")
+    releases = {}
+    for cells in (KIT_CELLS, PLATFORM_CELLS):
+        path = libraries("slow", cells)[0]
+        releases[cells] = cell_release(path)
+        if releases[cells] is None and path.is_file():
+            problems.append(f"input: no revision line in {path}")
+    if problems:
+        return problems
+
+    # flat sessions first, since they take about four times as long as the partition's
+    jobs = []
+    for design in ("ssc_top", "ssc_part"):
+        for grade in args.grades:
+            for mode in MARGIN_MODES:
+                name = f"{design}_{mode}_{grade}"
+                sdc = (args.constraints if design == "ssc_top" else args.partition_sdc.parent) / f"{mode}.sdc"
+                environment = dict(design_environment(args, "slow", KIT_CELLS, design), GRADE=grade,
+                                   VIEWS_SDC=str(sdc), VIEWS_REPORT=str(paths / f"{name}.rpt"))
+                jobs.append((name, lambda name=name, environment=environment:
+                             session(name, HERE / "margin.tcl", environment, logs / f"margin_{name}.log",
+                                     args.timeout)))
+    results = run_all(jobs, args.jobs)
+
+    rows = []
+    for name, (text, found) in results.items():
+        problems += found
+        if found:
+            continue
+        figure, found = parse_margin(name, text)
+        problems += found
+        if found:
+            continue
+        design, mode, grade = name.rsplit("_", 2)
+        period, slack, negative, start, end = figure
+        if abs(period - periods[grade]) > 0.0005:
+            problems.append(f"{name}: clk has {period:.3f} ns, the grade {periods[grade]:.3f} ns")
+        report = paths / f"{name}.rpt"
+        if not report.is_file() or report.stat().st_size == 0:
+            problems.append(f"{name}: no report {report}")
+        rows.append((design, mode, grade, period, slack, negative, start, end))
+    if problems:
+        return problems
+    rows.sort(key=lambda row: (row[0], args.grades.index(row[2]), MARGIN_MODES.index(row[1])))
+
+    kit, platform = releases[KIT_CELLS], releases[PLATFORM_CELLS]
+    lines = [f"Library margin: worst setup slack with the kit's cell release {kit}", ""]
+    lines += textwrap.wrap(
+        f"Sign-off, the flows and the other views read the flow platform's copies of the cell views "
+        f"(release {platform}). Here each level is timed with the kit's own release {kit} instead, at "
+        f"the slow corner, on the same final netlists and extraction, in func and bist at the period "
+        f"of each grade. The grades share one layout, so the same data serve both. The slack is in "
+        f"ns over every path group. No limit applies to these figures: a negative one is setup that "
+        f"a move to release {kit} would have to recover, and it does not fail make views.", 88)
+    lines += ["",
+              f"Cell views: {libraries('slow', KIT_CELLS)[0]}",
+              f"SRAM views: {libraries('slow', KIT_CELLS)[1]}",
+              f"Partition: {args.part_netlist}, {args.part_parasitics / CORNERS['slow']['spef']}",
+              f"Top: {args.top_netlist}, {args.top_parasitics / CORNERS['slow']['spef']}",
+              f"Constraints: {args.partition_sdc.parent}/{{func,bist}}.sdc, "
+              f"{args.constraints}/{{func,bist}}.sdc",
+              f"Written by flow/views/flat_views.py margin on {datetime.datetime.now():%Y-%m-%d %H:%M}.", ""]
+    cells = [[LEVELS[design], mode, grade, f"{period:.2f}", f"{slack:.3f}", negative, start, end]
+             for design, mode, grade, period, slack, negative, start, end in rows]
+    lines += table(["level", "mode", "grade", "period", "worst slack", "negative endpoints", "start", "end"],
+                   cells)
+    lines += ["", "The worst path of each figure, in full, is in margin/LEVEL_MODE_GRADE.rpt."]
+    summary.write_text("\n".join(lines) + "\n")
+
+    for design, mode, grade, period, slack, negative, start, end in rows:
+        verdict = f"NEGATIVE, {negative} endpoints below zero" if slack < 0 else "positive"
+        print(f"library margin {LEVELS[design]} {mode} {period:.2f} ns: {slack:.3f} ns ({verdict}), "
+              f"{start} -> {end}")
+    worst = min(rows, key=lambda row: row[4])
+    print(f"LIBRARY MARGIN with cell release {kit}, slow corner: worst {worst[4]:.3f} ns "
+          f"({LEVELS[worst[0]]} {worst[1]} {worst[3]:.2f} ns), "
+          f"{sum(row[4] < 0 for row in rows)} of {len(rows)} figures negative, see {summary}")
+    return []
+
+
 def main():
     args = arguments()
     started = time.monotonic()
-    problems = reports(args) if args.target == "reports" else liberty(args)
+    problems = {"reports": reports, "liberty": liberty, "margin": margin}[args.target](args)
     for problem in problems:
         print(f"FAIL {problem}")
     verdict = "FAIL" if problems else "PASS"

@@ -28,7 +28,7 @@ VIEWS_FLAT = mkdir -p $(dir $(VIEWS_FLAT_LOCK)) && flock $(VIEWS_FLAT_LOCK) \
   --constraints $(VIEWS_FLAT_CONSTRAINTS) --partition-sdc $(VIEWS_FLAT_PARTITION_SDC) \
   --jobs $(VIEWS_FLAT_JOBS) --timeout $(VIEWS_FLAT_TIMEOUT)
 
-.PHONY: views-reports views-liberty
+.PHONY: views-reports views-liberty views-margin
 
 # flat reports per mode and corner, crossings_summary.txt and tap_report.txt in reports/
 views-reports:
@@ -37,3 +37,10 @@ views-reports:
 # lib/ssc_top_{slow,typ,fast}.lib, each written and then read back in a session of its own
 views-liberty:
 	$(VIEWS_FLAT) liberty
+
+# reports/library_margin.txt: worst setup slack of the partition alone and of the block
+# flat with the kit's cell release 0.1.4, in func and bist at the slow corner, at every
+# grade. A negative figure is printed and does not fail the target.
+VIEWS_GRADES ?= 100mhz 85mhz
+views-margin:
+	$(VIEWS_FLAT) margin --grades $(VIEWS_GRADES)

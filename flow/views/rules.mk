@@ -7,9 +7,10 @@ VIEWS_OPENROAD ?= openroad
 VIEWS_STA ?= sta
 VIEWS_THREADS ?= 4
 
-# The assembled block's Liberty views (views-liberty) and the flat timing reports
-# (views-reports) come from reports.mk. VIEWS_SKIP_REPORTS = 1 leaves both targets out,
-# and views then fails unless the Liberty views are already in VIEWS_DIR.
+# The assembled block's Liberty views (views-liberty), the flat timing reports
+# (views-reports) and the library margin (views-margin) come from reports.mk.
+# VIEWS_SKIP_REPORTS = 1 leaves the three targets out, and views then fails unless the
+# Liberty views are already in VIEWS_DIR.
 VIEWS_SKIP_REPORTS ?= 0
 -include $(VIEWS_REPO)/flow/views/reports.mk
 
@@ -118,7 +119,7 @@ views-sdc: views-netlists
 	  done; (exit $$status); }
 
 # every view present and not empty, listed in MANIFEST.txt
-views: $(if $(filter 1,$(VIEWS_SKIP_REPORTS)),,views-liberty views-reports) \
+views: $(if $(filter 1,$(VIEWS_SKIP_REPORTS)),,views-liberty views-reports views-margin) \
   views-gds views-lef views-lib views-netlists views-spef views-sdc
 	python3 $(VIEWS_REPO)/flow/views/manifest.py --dir $(VIEWS_DIR) --repo $(VIEWS_REPO) \
 	  --source "partition GDS" $(VIEWS_PART_GDS) --source "top GDS" $(VIEWS_TOP_GDS) \
