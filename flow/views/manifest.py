@@ -1,6 +1,7 @@
 """MANIFEST.txt of the hand-off views: every view with its size and contents."""
 
 import argparse
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -10,8 +11,8 @@ CORNERS = {"slow": "slow corner (1.08 V, 125 C)", "typ": "typical corner (1.20 V
 MODES = {"func": "functional mode", "bist": "memory BIST", "shift": "scan shift"}
 
 
-def views():
-    """(file, contents) of every view, in the manifest's order."""
+def views(grades):
+    """(file, contents) of every view, in the manifest's order; grades maps each grade to its period."""
     listed = [
         ("gds/ssc_part.gds", "partition ssc_part after its ECO, with its four SRAM cells"),
         ("gds/ssc_top.gds", "top ssc_top after its ECO with its own shapes, its four partition "
@@ -35,31 +36,48 @@ def views():
     for design in ("ssc_part", "ssc_top"):
         for corner, text in CORNERS.items():
             listed.append((f"spef/{design}_{corner}.spef", f"sign-off's extraction of {design}, {text}"))
-    for design in ("ssc_part", "ssc_top"):
-        for mode, text in MODES.items():
-            listed.append((f"sdc/{design}_{mode}.sdc", f"standalone constraints of {design}, {text}"))
+    for grade, period in grades.items():
+        for design in ("ssc_part", "ssc_top"):
+            for mode, text in MODES.items():
+                listed.append((f"sdc/{grade}/{design}_{mode}.sdc",
+                               f"standalone constraints of {design}, {text}, {grade} grade ({period} ns)"))
     return listed
+
+
+def grade_periods(repo, names):
+    """{grade: period} from constraints/grades, and failures."""
+    periods, failures = {}, []
+    for name in names:
+        path = Path(repo) / "constraints" / "grades" / f"{name}.tcl"
+        found = re.search(r"^set period ([\d.]+)\s*$", path.read_text(), re.M) if path.is_file() else None
+        if found:
+            periods[name] = found.group(1)
+        else:
+            failures.append(f"grade {name}: no period in {path}")
+    return periods, failures
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--repo", required=True)
+    parser.add_argument("--grades", nargs="+", required=True)
     parser.add_argument("--source", nargs=2, action="append", default=[], metavar=("WHAT", "PATH"))
     args = parser.parse_args()
 
     folder = Path(args.dir)
     manifest = folder / "MANIFEST.txt"
     manifest.unlink(missing_ok=True)
-    failures, rows = [], []
-    for name, text in views():
+    grades, failures = grade_periods(args.repo, args.grades)
+    rows = []
+    for name, text in views(grades):
         path = folder / name
         size = path.stat().st_size if path.is_file() else None
         if not size:
             failures.append(f"{name} {'is empty' if size == 0 else 'is missing'}")
         rows.append((name, "missing" if size is None else str(size), text))
 
-    known = {name for name, _ in views()}
+    known = {name for name, _ in views(grades)}
     others = sorted(str(path.relative_to(folder)) for path in folder.rglob("*")
                     if path.is_file() and str(path.relative_to(folder)) not in known)
     for name in others:

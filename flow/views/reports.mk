@@ -41,6 +41,5 @@ views-liberty:
 # reports/library_margin.txt: worst setup slack of the partition alone and of the block
 # flat with the kit's cell release 0.1.4, in func and bist at the slow corner, at every
 # grade. A negative figure is printed and does not fail the target.
-VIEWS_GRADES ?= 100mhz 85mhz
 views-margin:
 	$(VIEWS_FLAT) margin --grades $(VIEWS_GRADES)

@@ -6,6 +6,8 @@ VIEWS_WORK ?= $(VIEWS_DIR)_work
 VIEWS_OPENROAD ?= openroad
 VIEWS_STA ?= sta
 VIEWS_THREADS ?= 4
+# grades of the SDC views and the library margin, constraints/grades/GRADE.tcl
+VIEWS_GRADES ?= 100mhz 85mhz
 
 # The assembled block's Liberty views (views-liberty), the flat timing reports
 # (views-reports) and the library margin (views-margin) come from reports.mk.
@@ -94,10 +96,9 @@ views-spef:
 	  $(call views_copy,$(VIEWS_PART_PARASITICS)/$(VIEWS_EXTRACTION_$(corner)).spef,$(VIEWS_DIR)/spef/ssc_part_$(corner).spef) && \
 	  $(call views_copy,$(VIEWS_TOP_PARASITICS)/$(VIEWS_EXTRACTION_$(corner)).spef,$(VIEWS_DIR)/spef/ssc_top_$(corner).spef) &&) true
 
-# mode SDC of each level read on its final netlist at every corner, written out, commented
-# and read back alone on the netlist of the views
-VIEWS_SDC_COMMON = --out-dir $(VIEWS_DIR)/sdc --work $(VIEWS_WORK)/sdc --openroad $(VIEWS_OPENROAD) \
-  --sta $(VIEWS_STA) --threads $(VIEWS_THREADS)
+# mode SDC of each level and grade read on its final netlist at every corner, written out,
+# commented and read back alone on the netlist of the views, in sdc/GRADE/
+VIEWS_SDC_COMMON = --openroad $(VIEWS_OPENROAD) --sta $(VIEWS_STA) --threads $(VIEWS_THREADS)
 VIEWS_SDC_PART = --netlist "$(VIEWS_PART_NETLIST)" --readback-netlist $(VIEWS_DIR)/netlists/ssc_part.v \
   --lefs "$(VIEWS_CELL_LEFS) $(VIEWS_SRAM_VIEWS)/lef/$(VIEWS_SRAM).lef" \
   $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) "$(VIEWS_CELL_LIB_$(corner)) $(VIEWS_SRAM_LIB_$(corner))" \
@@ -109,19 +110,28 @@ VIEWS_SDC_TOP = --netlist "$(VIEWS_TOP_NETLIST)" --readback-netlist $(VIEWS_DIR)
     $(VIEWS_TOP_PARASITICS)/$(VIEWS_EXTRACTION_$(corner)).spef) \
   --readback-libs "$(VIEWS_CELL_LIB_slow) $(VIEWS_PART_ABSTRACT)/ssc_part_slow.lib"
 
+# The grades run side by side, each into a log of its own that is printed when both end.
 views-sdc: views-netlists
-	TIMEFORMAT='$@: %1R s'; cd $(VIEWS_REPO) && time { status=0; \
-	  for mode in $(VIEWS_MODES); do \
-	    python3 flow/views/sdc_views.py --design ssc_part --mode $$mode --sdc $(VIEWS_CONSTRAINTS)/ssc_part/$$mode.sdc \
-	      $(VIEWS_SDC_PART) $(VIEWS_SDC_COMMON) || status=1; \
-	    python3 flow/views/sdc_views.py --design ssc_top --mode $$mode --sdc $(VIEWS_CONSTRAINTS)/ssc_top/$$mode.sdc \
-	      $(VIEWS_SDC_TOP) $(VIEWS_SDC_COMMON) || status=1; \
-	  done; (exit $$status); }
+	rm -f $(VIEWS_DIR)/sdc/*.sdc
+	TIMEFORMAT='$@: %1R s'; cd $(VIEWS_REPO) && time { pids=; \
+	  for grade in $(VIEWS_GRADES); do \
+	    mkdir -p $(VIEWS_WORK)/sdc/$$grade; \
+	    { status=0; for mode in $(VIEWS_MODES); do \
+	        GRADE=$$grade python3 flow/views/sdc_views.py --design ssc_part --mode $$mode \
+	          --sdc $(VIEWS_CONSTRAINTS)/ssc_part/$$mode.sdc $(VIEWS_SDC_PART) $(VIEWS_SDC_COMMON) \
+	          --out-dir $(VIEWS_DIR)/sdc/$$grade --work $(VIEWS_WORK)/sdc/$$grade || status=1; \
+	        GRADE=$$grade python3 flow/views/sdc_views.py --design ssc_top --mode $$mode \
+	          --sdc $(VIEWS_CONSTRAINTS)/ssc_top/$$mode.sdc $(VIEWS_SDC_TOP) $(VIEWS_SDC_COMMON) \
+	          --out-dir $(VIEWS_DIR)/sdc/$$grade --work $(VIEWS_WORK)/sdc/$$grade || status=1; \
+	      done; exit $$status; } > $(VIEWS_WORK)/sdc/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	  done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  for grade in $(VIEWS_GRADES); do echo "== $$grade"; cat $(VIEWS_WORK)/sdc/$$grade.log; done; \
+	  (exit $$status); }
 
 # every view present and not empty, listed in MANIFEST.txt
 views: $(if $(filter 1,$(VIEWS_SKIP_REPORTS)),,views-liberty views-reports views-margin) \
   views-gds views-lef views-lib views-netlists views-spef views-sdc
-	python3 $(VIEWS_REPO)/flow/views/manifest.py --dir $(VIEWS_DIR) --repo $(VIEWS_REPO) \
+	python3 $(VIEWS_REPO)/flow/views/manifest.py --dir $(VIEWS_DIR) --repo $(VIEWS_REPO) --grades $(VIEWS_GRADES) \
 	  --source "partition GDS" $(VIEWS_PART_GDS) --source "top GDS" $(VIEWS_TOP_GDS) \
 	  --source "top database" $(VIEWS_TOP_ODB) --source "partition abstract" $(VIEWS_PART_ABSTRACT) \
 	  --source "partition netlist" $(VIEWS_PART_NETLIST) --source "top netlist" $(VIEWS_TOP_NETLIST) \
