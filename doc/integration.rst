@@ -246,10 +246,12 @@ both levels, and lists each file with its size in ``MANIFEST.txt``.
      - the final netlists
    * - ``spef/ssc_{part,top}_{slow,typ,fast}.spef``
      - sign-off's extraction of each level at each corner
-   * - ``sdc/ssc_{part,top}_{func,bist,shift}.sdc``
-     - each mode's constraints, standing alone, with the port delays as numbers
+   * - ``sdc/{100mhz,85mhz}/ssc_{part,top}_{func,bist,shift}.sdc``
+     - each mode's constraints at each grade, standing alone, with the port delays as
+       numbers
    * - ``reports/``
-     - flat timing of every mode, the partition crossings and the tap arrivals
+     - flat timing of every mode, the partition crossings, the tap arrivals and the
+       library margin
 
 .. list-table::
    :header-rows: 1
@@ -271,12 +273,40 @@ both levels, and lists each file with its size in ``MANIFEST.txt``.
 Release 2.0 rebuilt both levels from synthesis, so integration must take again every
 file above: both GDS files and the assembled one, both LEFs (pins and outline unchanged,
 obstructions new), the Liberty views of both levels at all three corners, both netlists,
-the SPEF of both levels and the SDC. The SDC views are those of the 100 MHz grade
-(10.0 ns in ``func`` and ``bist``). A chip that runs the block at 85 MHz reads the same
-files with the period of ``constraints/grades/85mhz.tcl``, 11.76 ns, which
-``signoff/ssc_top.toml`` signs off. The block's Liberty views and the flat reports are
-timed with the kit's own cell views (revision 0.1.4), while sign-off reads the flow
-platform's copies (0.1.3), which some paths find up to 0.24 ns faster.
+the SPEF of both levels and the SDC. The SDC views come in one set for each grade,
+``sdc/100mhz/`` at 10.0 ns in ``func`` and ``bist`` and ``sdc/85mhz/`` at 11.76 ns, the
+period that ``signoff/ssc_top.toml`` signs off. Both sets are written on the same
+netlists, because the grades share one layout. The block's Liberty views and the flat
+reports are timed with the Liberty files that sign-off reads, the flow platform's copies
+of the cell views (release 0.1.3) and the kit's SRAM views.
+
+The kit's own later cell release, 0.1.4, reads some paths slower.
+``reports/library_margin.txt`` gives the worst setup slack of each level with it at the
+slow corner, in ``func`` and ``bist`` at both periods. It is a figure for planning a move to that release, not a
+check, and a negative one does not fail ``make views``. On T22's data:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - 10.0 ns, sign-off
+     - 10.0 ns, 0.1.4
+     - 11.76 ns, sign-off
+     - 11.76 ns, 0.1.4
+   * - ``ssc_part`` alone
+     - +0.235 ns
+     - +0.186 ns
+     - +1.694 ns
+     - +1.681 ns
+   * - ``ssc_top`` flat
+     - +0.278 ns
+     - +0.045 ns
+     - +2.038 ns
+     - +1.805 ns
+
+The block's worst path is the top's own, from ``u_input_stage`` to ``u_bearing_map``,
+whose small cells are slower in 0.1.4 (run records, Hand-off reports).
 
 The Liberty views give one delay per arc, taken from the late paths, so they overstate
 the earliest outputs. In T9 a merge output left a partition 0.55 ns before its view's
@@ -324,8 +354,10 @@ own mean register clock arrival. The grade files set them (specification, Speed 
 
 Inside is the period less the setup uncertainty of 0.35 ns and the budget. In shift the
 period is 50 ns. Flat timing of T22 at 10 ns gives these worst slacks per interface over
-all four partitions (``build/views/reports/crossings_summary.txt``, timed with the kit's
-own cell views):
+all four partitions (``build/views/reports/crossings_summary.txt`` of T22's views, which
+were timed with the kit's cell release 0.1.4). On sign-off's release 0.1.3, which the
+views now read, the same crossings come out between 0.006 ns lower and 0.086 ns higher
+(run records, Hand-off reports):
 
 .. list-table::
    :header-rows: 1

@@ -136,8 +136,12 @@ the run's figures in runs/signoff.csv for sign-off's record check.
 `make views` writes the hand-off views to build/views/ from the final data: the GDS of
 the partition, of the top with empty partition cells and of the assembled block, the
 LEF of both, Liberty of both at the slow, typical and fast corners, both netlists, both
-levels' SPEF at each corner, stand-alone SDC of both levels for every mode at 10 ns, and
-the flat timing and tap-arrival reports. doc/integration.rst names each file.
+levels' SPEF at each corner, stand-alone SDC of both levels for every mode at both grades
+(sdc/100mhz, sdc/85mhz), the flat timing and tap-arrival reports, and the library margin
+in reports/library_margin.txt. The block's Liberty views and the flat reports read the
+same Liberty files as sign-off. The margin is each level's worst setup slack with the
+kit's later cell release 0.1.4, printed as a figure that never fails the target.
+doc/integration.rst names each file.
 
 ## Repository
 
@@ -167,8 +171,8 @@ the flat timing and tap-arrival reports. doc/integration.rst names each file.
   T20. A net left after the third round would fail sign-off, not be mended.
 - Nothing checks the SRAM's own cycle time at 10 ns, for which its views give no figure
   (review R42).
-- The kit's own later release of the cell views (revision 0.1.4) reads some partition
-  paths up to 0.24 ns slower than the flow platform's copies (0.1.3) that sign-off, the
-  flow and flat timing read. The block's hand-off Liberty views and the flat reports in
-  build/views are made with the kit's release.
-- `make views` writes the SDC views of the 100 MHz grade only.
+- The kit's own later release of the cell views (revision 0.1.4) reads some paths slower
+  than the flow platform's copies (0.1.3) that sign-off, the flow, flat timing and the
+  hand-off views read. `make views` prints the margin left with it: on T22's data the
+  block flat keeps +0.045 ns at 10 ns (+0.278 ns in sign-off) and the partition alone
+  +0.186 ns (+0.235 ns).
