@@ -1271,8 +1271,10 @@ off the cluster's tie and wires them in.
 Cluster
 -------
 
-Every cluster holds the same 15 cells, taken from the cells that the design already
-uses, in three rows of about 17 um.
+Every cluster holds the same 18 cells, a tie and 17 spares taken from the cells that
+the design already uses, in a block of three rows. The rows are about 19 um long in the
+partition and about 31 um at the top, where the detailed placer keeps three sites of
+padding on either side of every cell.
 
 .. list-table::
    :header-rows: 1
@@ -1302,18 +1304,27 @@ uses, in three rows of about 17 um.
    * - ``sg13g2_buf_2``
      - 1
      - a repeater on a new long wire, or a hold delay
+   * - ``sg13g2_tiehi``
+     - 1
+     - a constant 1, such as ``RESET_B`` of a spare flop that stands in for a bit without
+       reset, whose equivalence needs the reset off
+   * - ``sg13g2_antennanp``
+     - 2
+     - a diode for a new long wire, since a metal-only fix cannot add a cell
    * - ``sg13g2_tielo``
      - 1
      - the cluster's tie
 
-A cluster takes 51.84 um of row and 195.96 um² of cell area.
+A cluster takes 56.64 um of row and 214.10 um² of cell area.
 
 Amount and pitch
 ----------------
 
-The amount is 1.5% of each level's standard-cell area in release 2.0 (runs S18 and
-T22). The partition had 316,112 um², so 1.5% is 4,742 um² or 24 clusters (4,703 um²,
-1.49%). The top had 96,662 um², so 1.5% is 1,450 um² or 7 clusters (1,372 um², 1.42%).
+The amount is about 1.5% of each level's standard-cell area in release 2.0 (runs S18
+and T22), counted on the logic and the flop of a cluster (195.96 um²). The partition had
+316,112 um², so 1.5% is 4,742 um² or 24 clusters, and the top had 96,662 um², so 1.5% is
+1,450 um² or 7 clusters. With the ties and diodes the 24 clusters take 5,138 um² (1.63%)
+and the 7 take 1,499 um² (1.55%).
 
 The partition's logic lies in the band and the column, whose rows cover 490,345 um².
 Spread evenly, each of the 24 clusters serves 20,431 um², a square of 143 um, whose
@@ -1337,13 +1348,15 @@ come from the placed cells: the first is the cell nearest the logic's centroid, 
 further one the cell farthest from all centres so far, and then every centre moves to
 the mean of the cells nearest to it, with Manhattan distances. The clusters are
 numbered from the south-west, in 100 um bands from south to north. The cells of each
-cluster go on the free sites nearest its centre, clear of blockages and fixed cells,
-and are placed FIRM, so that detailed placement, repair and the clock tree leave them
-where they are. At the top the clusters stay within the placeable block and 40 um
-clear of the places of the H-tree's centre, branch and tap buffers.
+cluster go as one block of three rows on the free sites nearest its centre, clear of
+blockages and fixed cells, and are placed FIRM, so that detailed placement, repair and
+the clock tree leave them where they are. At the top the clusters stay within the
+placeable block, and no spare stands within 40 um (across or up) of a partition's clock
+pin or of the die's middle height on the mean of those pins. The clock step puts its
+tap, centre and branch buffers near those points and legalizes them there.
 
-Every gate input and the flop's ``D`` are tied low by the cluster's ``sg13g2_tielo``,
-and every gate output stays unconnected. The gates, the tie cells and the tie nets are
+Every gate input, the diodes' pins and the flop's ``D`` are tied low by the cluster's
+``sg13g2_tielo``, and every gate output, the tie high's included, stays unconnected. The gates, the tie cells and the tie nets are
 ``dont_touch``, so that no repair sizes, buffers or removes them. The flops are not,
 because the clock tree step cannot connect a ``dont_touch`` flop. Their FIRM placement
 holds them, and the spare check confirms their cell on the final database.
@@ -1370,16 +1383,27 @@ picks the cluster whose centre is nearest to the cells it changes. It first lift
 ``dont_touch`` from the spares it takes and from their tie net, since OpenDB refuses to
 reconnect them otherwise.
 
+A metal-only fix works on the routed database and changes connections only. It
+reconnects the pins, removes the wiring of every net it touched, and routes those nets
+again incrementally (``global_route -start_incremental`` and ``-end_incremental``, then
+``detailed_route``). It sizes, places and repairs nothing, and it meets the antenna
+rules by the router's layer changes or a spare diode. The electrical ECO of the flow
+(``flow/common/eco.tcl``) sizes and adds cells, so a metal-only fix does not go through
+it. The fix carries a sign-off configuration of its own whose ``[frozen]`` table keeps
+the base layers, the placement, the pins, the pin order and the outline of the released
+database.
+
 Checks
 ------
 
 ``make spare-check`` reads both levels' final databases. It counts the spares by kind
-and cluster, finds each one FIRM and of its planned cell, gives their share of the
+and cluster, finds each one FIRM and of its planned cell and each cluster within its
+three rows, gives their share of the
 cell area (1% to 2%), measures the largest distance to a cluster against the limit
 above, and finds every spare input on its cluster's tie, every gate output unloaded, a
 flop's ``Q`` loaded only by scan inputs, and ``CLK``, ``RESET_B``, ``SCE`` and ``SCD``
 of every spare flop driven. It must first fail on a copy of the partition in which one
-spare gate drives another. The floorplan check in CI holds the count and the distance
+spare gate drives another and one spare flop is a size larger. The floorplan check in CI holds the count and the distance
 on the placed partition.
 
 Power grid

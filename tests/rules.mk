@@ -57,7 +57,7 @@ power-check:
 	$(CHECKS_REPO)/tests/power/run.sh $(POWER_TOP) $(POWER_PART)
 
 # Spare cells of both levels on their final databases. A copy of the partition's in which
-# one spare gate drives another must fail first.
+# one spare gate drives another and one spare flop is a size larger must fail first.
 SPARE_PART_DB ?= $(CHECKS_REPO)/build/ssc_part/results/ihp-sg13g2/ssc_part/eco/6_final.odb
 SPARE_TOP_DB ?= $(CHECKS_REPO)/build/ssc_top/results/ihp-sg13g2/ssc_top/eco/6_final.odb
 SPARE_CHECK = $(PART_OPENROAD) -python -exit -no_splash $(CHECKS_REPO)/tests/spares/check.py
@@ -68,6 +68,7 @@ spare-check:
 	  $(CHECKS_BUILD)/spares/miswired.odb
 	! $(SPARE_CHECK) --config $(CHECKS_REPO)/flow/ssc_part/config.mk $(CHECKS_BUILD)/spares/miswired.odb \
 	  > $(CHECKS_BUILD)/spares/bad_input.log 2>&1
+	grep -q '^FAIL spare cells by kind: ' $(CHECKS_BUILD)/spares/bad_input.log
 	grep -q '^FAIL spare inputs tied: 1 ' $(CHECKS_BUILD)/spares/bad_input.log
 	grep -q '^FAIL spare outputs unloaded: 1 ' $(CHECKS_BUILD)/spares/bad_input.log
 	status=0; \

@@ -24,21 +24,32 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Drivers over their capacitance limit on the extracted loads go up one size, until the
-# timer's report lists none. repair_design below has no estimates of its own on a routed
-# block and works on wire load models (EST-0027), and it left two output buffers at 315
-# and 308 fF against 300 in the first clean run of release 1.1.
+# Drivers within 5% of their capacitance limit on the extracted loads go up one size, all
+# in one pass. repair_design below has no estimates of its own on a routed block and works
+# on wire load models (EST-0027), and it left two output buffers at 315 and 308 fF against
+# 300 in the first clean run of release 1.1. report_check_types -violators lists only the
+# worst pin, which in T24 left a second output buffer at 300.04 fF, so every pin near its
+# limit is read from the full list. The margin covers the diodes and reroutes that come
+# after this step.
 proc eco_overloaded {} {
+  set_cmd_units -capacitance fF -digits 3
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  sta::report_capacitance_checks NULL 2000 0 0 [sta::parse_scenes_or_all {}] max
   set text [sta::redirect_string_end]
   set insts {}
   foreach line [split $text "\n"] {
-    if {![string match *VIOLATED* $line]} {
+    if {![regexp {\((VIOLATED|MET)\)$} $line]} {
       continue
     }
-    if {![regexp {^(\S+)/[^/\s]+\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\((VIOLATED|MET)\)$} [string trim $line] -> pin limit load]} {
       error "ECO: can't read the capacitance report line '$line'"
+    }
+    # a port has no driver to size here
+    if {![regexp {^(\S+)/[^/]+$} $pin -> name]} {
+      continue
+    }
+    if {$load <= 0.95 * $limit} {
+      continue
     }
     set key [string map {\\ ""} $name]
     if {![dict exists $::eco_instances $key]} {
@@ -104,7 +115,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 # A driver that has no larger size is left to repair_design, and to sign-off's check.
 foreach inst [eco_overloaded] {
-  puts "ECO: [$inst getName] ([[$inst getMaster] getName]) is still over its capacitance limit"
+  puts "ECO: [$inst getName] ([[$inst getMaster] getName]) is still within 5% of its capacitance limit"
 }
 
 # Repair on extracted loads. The diodes of the routing's antenna repair sit on these nets,

@@ -26,6 +26,8 @@ if {[dict size $::spare_spans] == 0} {
   error "spare cells: the block has no rows"
 }
 set ::spare_row_ys [lsort -integer [dict keys $::spare_spans]]
+set ::spare_site [[[lindex [$block getRows] 0] getSite] getWidth]
+set ::spare_origin [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] xMin}]]
 set ::spare_row_base [lindex $::spare_row_ys 0]
 
 proc spare_on_row {x y} {
@@ -155,56 +157,92 @@ foreach box $::spare_reserved {
   lappend ::spare_obstacles [lmap value $box {ord::microns_to_dbu $value}]
 }
 
-# The free position nearest (x, y) for a run of width dbu, as {x row_y orient}: on the
-# spans of the nearest rows, clear of the obstacles.
-proc spare_spot {x y width} {
+# Free stretches of a row, {x1 x2 orient}, clear of the obstacles
+proc spare_free {row_y} {
+  set free {}
+  if {![dict exists $::spare_spans $row_y]} {
+    return $free
+  }
+  foreach span [dict get $::spare_spans $row_y] {
+    lassign $span x1 x2 orient site
+    set blocked {}
+    foreach box $::spare_obstacles {
+      lassign $box bx1 by1 bx2 by2
+      if {$by1 < $row_y + $::spare_row_height && $by2 > $row_y && $bx2 > $x1 && $bx1 < $x2} {
+        lappend blocked [list $bx1 $bx2]
+      }
+    }
+    set start $x1
+    foreach interval [lsort -integer -index 0 $blocked] {
+      lassign $interval bx1 bx2
+      if {$bx1 > $start} {
+        lappend free [list $start $bx1 $orient]
+      }
+      set start [expr {max($start, $bx2)}]
+    }
+    if {$x2 > $start} {
+      lappend free [list $start $x2 $orient]
+    }
+  }
+  return $free
+}
+
+# The free block nearest (x, y) of rows consecutive rows, each with width dbu free at the
+# same x on the sites, as {x first_row_y {orient ...}}
+proc spare_block {x y rows width} {
   set best {}
   set best_cost inf
+  set site $::spare_site
   foreach row_y $::spare_row_ys {
-    set dy [expr {abs($row_y + $::spare_row_height / 2 - $y)}]
+    set dy [expr {abs($row_y + $rows * $::spare_row_height / 2.0 - $y)}]
     if {$dy >= $best_cost || $dy > 40 * $::spare_row_height} {
       continue
     }
-    foreach span [dict get $::spare_spans $row_y] {
-      lassign $span x1 x2 orient site
-      set blocked {}
-      foreach box $::spare_obstacles {
-        lassign $box bx1 by1 bx2 by2
-        if {$by1 < $row_y + $::spare_row_height && $by2 > $row_y && $bx2 > $x1 && $bx1 < $x2} {
-          lappend blocked [list $bx1 $bx2]
+    # stretches free in every row of the block
+    set common [lmap stretch [spare_free $row_y] {list [lindex $stretch 0] [lindex $stretch 1]}]
+    for {set row 1} {$row < $rows} {incr row} {
+      set next {}
+      foreach stretch [spare_free [expr {$row_y + $row * $::spare_row_height}]] {
+        lassign $stretch fx1 fx2
+        foreach interval $common {
+          lassign $interval cx1 cx2
+          if {min($fx2, $cx2) > max($fx1, $cx1)} {
+            lappend next [list [expr {max($fx1, $cx1)}] [expr {min($fx2, $cx2)}]]
+          }
         }
       }
-      set blocked [lsort -integer -index 0 $blocked]
-      set free {}
-      set start $x1
-      foreach interval $blocked {
-        lassign $interval bx1 bx2
-        if {$bx1 > $start} {
-          lappend free [list $start $bx1]
-        }
-        set start [expr {max($start, $bx2)}]
+      set common $next
+    }
+    foreach interval $common {
+      lassign $interval fx1 fx2
+      set left [expr {$::spare_origin + $site * (($fx1 - $::spare_origin + $site - 1) / $site)}]
+      set right [expr {$::spare_origin + $site * (($fx2 - $width - $::spare_origin) / $site)}]
+      if {$right < $left} {
+        continue
       }
-      if {$x2 > $start} {
-        lappend free [list $start $x2]
-      }
-      foreach interval $free {
-        lassign $interval fx1 fx2
-        set left [expr {$x1 + $site * (($fx1 - $x1 + $site - 1) / $site)}]
-        set right [expr {$x1 + $site * (($fx2 - $width - $x1) / $site)}]
-        if {$right < $left} {
-          continue
-        }
-        set want [expr {$x1 + $site * round(double($x - $width / 2 - $x1) / $site)}]
-        set spot [expr {min(max($want, $left), $right)}]
-        set cost [expr {$dy + abs($spot + $width / 2 - $x)}]
-        if {$cost < $best_cost} {
-          set best_cost $cost
-          set best [list $spot $row_y $orient]
-        }
+      set want [expr {$::spare_origin + $site * round(double($x - $width / 2 - $::spare_origin) / $site)}]
+      set spot [expr {min(max($want, $left), $right)}]
+      set cost [expr {$dy + abs($spot + $width / 2 - $x)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $spot $row_y]
       }
     }
   }
-  return $best
+  if {$best eq ""} {
+    return $best
+  }
+  lassign $best spot row_y
+  set orients {}
+  for {set row 0} {$row < $rows} {incr row} {
+    foreach stretch [spare_free [expr {$row_y + $row * $::spare_row_height}]] {
+      if {$spot >= [lindex $stretch 0] && $spot < [lindex $stretch 1]} {
+        lappend orients [lindex $stretch 2]
+        break
+      }
+    }
+  }
+  list $spot $row_y $orients
 }
 
 # clock, reset and tie
@@ -280,16 +318,16 @@ foreach centre $order {
   set tie_net [odb::dbNet_create $block ${prefix}_tie]
   set numbers {}
   set placed 0
+  set spot [spare_block $cx $cy $cluster_rows [tcl::mathfunc::max {*}$row_widths]]
+  if {$spot eq ""} {
+    error "spare cells: no room for $prefix near [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]"
+  }
+  lassign $spot block_x first_row orients
   for {set row 0} {$row < $cluster_rows} {incr row} {
-    set entries [lindex $row_cells $row]
-    set width [lindex $row_widths $row]
-    set want_y [expr {$cy + ($row - ($cluster_rows - 1) / 2.0) * $::spare_row_height}]
-    set spot [spare_spot $cx $want_y $width]
-    if {$spot eq ""} {
-      error "spare cells: no room for row $row of $prefix near [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]"
-    }
-    lassign $spot x row_y orient
-    foreach entry $entries {
+    set x $block_x
+    set row_y [expr {$first_row + $row * $::spare_row_height}]
+    set orient [lindex $orients $row]
+    foreach entry [lindex $row_cells $row] {
       lassign $entry cell_width name master
       set kind [regsub {_[0-9]+$} [regsub {^sg13g2_} $name {}] {}]
       if {$name eq $tie_cell} {

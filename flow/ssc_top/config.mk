@@ -104,7 +104,7 @@ export GLOBAL_PLACEMENT_ARGS = -overflow 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
-# 7 spare clusters, 1.4% of release 2.0's cell area, about 205 um apart along the block
+# 7 spare clusters, 1.55% of release 2.0's cell area, about 206 um apart along the block
 include $(TOP_COMMON)/spares.mk
 export SPARE_CLUSTERS = 7
 export SPARE_DISTANCE_LIMIT = 250

@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
-  if {$strip ne "NULL" && [$inst getPlacementStatus] eq "FIRM"} {
+  if {$strip ne "NULL" && [$inst getPlacementStatus] eq "FIRM" && ![string match spare_* [$inst getName]]} {
     $inst setPlacementStatus PLACED
     continue
   }

@@ -22,6 +22,7 @@ SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+?)(?:_(\d+))?$")
 SKIPPED_PREFIXES = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna", "sg13g2_tie", "sg13g2_buf_",
                     "sg13g2_dlygate")
 PLACED_STATUSES = {"FIRM", "LOCKED", "FIXED"}
+ROW_HEIGHT = 3.78
 
 results = []
 
@@ -49,9 +50,9 @@ def kind(cell):
 
 
 def plan(settings):
-    """Cells of one cluster by kind."""
-    return collections.Counter(kind(name) for name in settings["SPARE_CLUSTER_CELLS"].split()
-                               + [settings["SPARE_TIE_CELL"]])
+    """Cells of one cluster by kind, and the cell of each kind."""
+    names = settings["SPARE_CLUSTER_CELLS"].split() + [settings["SPARE_TIE_CELL"]]
+    return collections.Counter(kind(name) for name in names), {kind(name): name for name in names}
 
 
 def spares(block):
@@ -77,12 +78,13 @@ def clock_cell(inst):
 
 def check_plan(block, settings, report=report):
     """Count by kind and cluster, placement status, and the largest distance to a cluster."""
-    wanted = plan(settings)
+    wanted, cells = plan(settings)
     clusters = spares(block)
     count = int(settings["SPARE_CLUSTERS"])
     report("spare clusters", count > 0 and sorted(clusters) == list(range(count)),
            f"{len(clusters)} clusters, planned {count}")
 
+    rows = int(settings["SPARE_CLUSTER_ROWS"])
     area = 0
     problems = []
     for number, insts in sorted(clusters.items()):
@@ -91,11 +93,15 @@ def check_plan(block, settings, report=report):
             problems.append(f"cluster {number} holds {dict(kinds)}")
         for inst in insts:
             master = inst.getMaster().getName()
-            if kind(master) != SPARE_NAME.match(inst.getName()).group(2):
+            if master != cells.get(SPARE_NAME.match(inst.getName()).group(2)):
                 problems.append(f"{inst.getName()} is a {master}")
             if inst.getPlacementStatus() not in PLACED_STATUSES:
                 problems.append(f"{inst.getName()} is {inst.getPlacementStatus()}")
             area += inst.getMaster().getWidth() * inst.getMaster().getHeight()
+        boxes = [inst.getBBox() for inst in insts]
+        height = (max(box.yMax() for box in boxes) - min(box.yMin() for box in boxes)) / block.getDbUnitsPerMicron()
+        if height > rows * ROW_HEIGHT + 0.01:
+            problems.append(f"cluster {number} spans {height:.2f} um of rows")
     total = sum(len(insts) for insts in clusters.values())
     kinds = collections.Counter(SPARE_NAME.match(inst.getName()).group(2)
                                 for insts in clusters.values() for inst in insts)
@@ -220,7 +226,7 @@ def main():
         if not path.is_file():
             raise SystemExit(f"FAIL read: {path} does not exist")
     settings = read_settings(SPARE_SETTINGS, args.config)
-    for name in ("SPARE_CLUSTERS", "SPARE_CLUSTER_CELLS", "SPARE_TIE_CELL", "SPARE_DISTANCE_LIMIT"):
+    for name in ("SPARE_CLUSTERS", "SPARE_CLUSTER_CELLS", "SPARE_TIE_CELL", "SPARE_CLUSTER_ROWS", "SPARE_DISTANCE_LIMIT"):
         if name not in settings:
             raise SystemExit(f"FAIL settings: {name} is not set")
     db = odb.dbDatabase.create()

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes a copy of a level's final database in which one spare gate drives another, the
-fix that a metal-only ECO would make, so that the spare check must fail on it.
+fix that a metal-only ECO would make, and one spare flop is a size larger, as repair could
+leave it, so that the spare check must fail on it.
 
     openroad -python -exit tests/spares/make_case.py FINAL.odb CASE.odb
 """
@@ -25,5 +26,10 @@ net = odb.dbNet_create(block, "spare_case_net")
 driver.findITerm("Y").connect(net)
 load.findITerm("A").disconnect()
 load.findITerm("A").connect(net)
+
+flop = block.findInst("spare_00_sdfrbpq_0")
+if flop is None or not flop.swapMaster(db.findMaster("sg13g2_sdfrbpq_2")):
+    raise SystemExit("FAIL case: spare_00_sdfrbpq_0 cannot become sg13g2_sdfrbpq_2")
 odb.write_db(db, sys.argv[2])
-print(f"case: {load.getName()}/A now on {driver.getName()}/Y, written to {sys.argv[2]}")
+print(f"case: {load.getName()}/A now on {driver.getName()}/Y and {flop.getName()} a sg13g2_sdfrbpq_2,"
+      f" written to {sys.argv[2]}")
