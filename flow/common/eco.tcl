@@ -32,10 +32,14 @@ foreach inst [$block getInsts] {
 # limit is read from the full list. The margin covers the diodes and reroutes that come
 # after this step.
 proc eco_overloaded {} {
+  # The report's figures are read in fF to three places, and the units go back to the
+  # library's pF at once: write_sdc below writes its loads in the command units, and
+  # fF there had put 1,000 times the load on every output port of the written SDC (S19).
   set_cmd_units -capacitance fF -digits 3
   sta::redirect_string_begin
   sta::report_capacitance_checks NULL 2000 0 0 [sta::parse_scenes_or_all {}] max
   set text [sta::redirect_string_end]
+  set_cmd_units -capacitance pF
   set insts {}
   foreach line [split $text "\n"] {
     if {![regexp {\((VIOLATED|MET)\)$} $line]} {
