@@ -11,8 +11,10 @@ specification. R21 to R30 came from the layouts and their runs, and the fix colu
 which of them stay open. R31 to R34 came from the same kind of check of the one-gain-set
 change of release 1.2, made before its patch was written. R35 to R42 came from one such
 check of the plan for the 100 MHz grade of release 2.0, which recomputed the budgets at
-10 ns from the kit's Liberty tables. The last column names the bench runs and flow runs
-that cover each one.
+10 ns from the kit's Liberty tables. R43 to R49 came from the same check of the spare
+cell plan of release 2.1, worked on trial layouts with the spares (S19 and T24) and on
+release 2.0's routed data. The last column names the bench runs and flow runs that
+cover each one.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +277,63 @@ that cover each one.
      - low
      - Open: no figure exists to check against. The read path and the pulse width are timed, and the datasheet states a one-cycle access, which the 10 ns cycle gives.
      - sign-off's setup and pulse-width checks
+   * - R43
+     - No script makes a metal-only fix, and nothing would notice one that is not. The
+       flow's electrical ECO (``flow/common/eco.tcl``) sizes, adds and moves cells, and
+       a fix wired 170 um into a spare gate's 0.24 um² input could break the antenna
+       rule with no diode allowed.
+     - medium
+     - Fixed in the plan: the specification gives the steps of a metal-only fix and
+       the ``[frozen]`` configuration that it carries, and every cluster has two spare
+       diodes. The fix script itself comes with the first functional ECO, the next
+       release, since there is no fix to make yet.
+     - the specification, Spare cells; the next release's frozen check
+   * - R44
+     - The trial top with spares failed sign-off's capacitance check on an output buffer
+       (``output1019/X``, a ``sg13g2_buf_1`` driving ``out_data[59]`` over about 1 mm, at
+       300.04 fF against 300). The ECO sizes only what ``report_check_types
+       -violators`` lists, and that names only the worst pin.
+     - medium
+     - Fixed: the ECO reads the full list of pins and sizes up every driver within 5%
+       of its limit in one pass. In T24 it took six output buffers to ``sg13g2_buf_2``.
+     - sign-off's electrical check of the top
+   * - R45
+     - A top cluster was split 87 um apart, because each of its three rows took the
+       nearest free spot alone and the centre fell in a reserved box. The check measured
+       to a centroid where no spare stood.
+     - low
+     - Fixed: a cluster goes as one block of three rows, and the check holds every
+       cluster to its three rows.
+     - ``make spare-check``
+   * - R46
+     - The specification said that spares keep 40 um from the H-tree's buffers, but the
+       script reserves boxes around the partition clock pins and the centre point,
+       and the branch and a tap buffer came out 30 and 27 um from the nearest spare.
+     - low
+     - Fixed: the specification states the rule as built. The buffers are legalized
+       there in every trial, with a tap spread of 0 ps.
+     - ``make top-clock`` at both corners
+   * - R47
+     - The spare check took a resized spare for its planned cell, because it compared
+       kinds without the drive strength. The flops are not ``dont_touch``.
+     - low
+     - Fixed: cells are compared by name, and the check's bad input carries a spare flop
+       a size larger.
+     - ``make spare-check`` and its bad input
+   * - R48
+     - With the top's port strip on (``TOP_PORT_STRIP = 1``) the global placement hook
+       released every FIRM cell after the spares were placed.
+     - low
+     - Fixed: the hook leaves the spares FIRM.
+     - read, since the port strip is off in every layout since T12
+   * - R49
+     - A spare flop stands in for a bit without reset only with ``RESET_B`` taken off the
+       reset net, since equivalence compares resets, and the cluster had no constant 1
+       for it.
+     - low
+     - Fixed: every cluster has a ``sg13g2_tiehi``, and the specification says how a
+       fix uses it.
+     - the next release's equivalence check
 
 The specification departs from the plan in a few places: a second filter stage from
 the start (latency 10), the weight dealt with every data beat, one read per beat, no
@@ -283,3 +342,38 @@ of reserved packets, a plain input register, and a central placeable block in th
 spine. These changes were checked again in the same way, by working concrete cases
 through them. R15 to R20 came from that check. The latency, strap, counter, input
 register and seam changes held.
+
+The check of the spare plan also worked these cases through it, each on real cells and
+spares of the trial layouts, and found them sound. A slack given for a fix is release
+2.0's routed slack at 10 ns less the cost of the rewiring, estimated on placement
+parasitics, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Result
+   * - An AND term on one bit of the filter result
+     - cluster 17's NAND and inverter, 74 and 48 um away; 1.723 ns of slack becomes
+       about 1.50 ns
+   * - An inverted gain select of one lane
+     - cluster 17's inverter, 94 um away; 1.179 ns becomes about 1.08 ns
+   * - An AND term on the deal's tightest path (``dl_data[32]``)
+     - cluster 4's NAND and inverter, 10 um away; 0.756 ns becomes about 0.52 ns
+   * - An inverted merge output (``out_data[61]``)
+     - cluster 2's inverter, 103 um away, 0.18 ns of cost against 1.152 ns
+   * - An added register bit on the ungated clock
+     - only ``D`` and ``Q`` to wire; setup 8.88 ns, hold 0.548 ns slow and 0.195 ns fast
+       with ``D`` straight from a neighbour's ``Q``
+   * - An added bit behind a clock gate
+     - the spare flop on the ungated clock with the cluster's multiplexer as its hold
+       path; setup 7.46 ns, hold 0.28 ns fast
+   * - Scan, endpoints, equivalence
+     - chains of 1,103 and 1,104 flops in the partition and 443 and 444 at the top;
+       no unconstrained endpoint; the top with spares passes equivalence (880 of 880
+       registers) and the structure check
+   * - Ties, density, power, ceilings
+     - a tie drives 29 pins on a constant net that no repair splits; global route
+       demand 34.44% against 34.04%, no overflow; the spare flops take about 95 uW; the
+       cell ceilings count the synthesized netlist, which has no spares

@@ -177,7 +177,9 @@ deliberately broken copies of it. ``model/occupancy.py`` searches every input pa
 of the bank schedule and fails when the table is smaller than the peak (3 entries).
 ``tests/entries/run.sh`` builds the partition at 4 and 8 entries and plays the samebin
 run, which passed at both with no stall. ``tests/floorplan/check.py`` holds a placed
-partition to its floorplan and scan targets.
+partition to its floorplan, scan and spare cell targets (the spare count and distance
+with ``tests/spares/check.py``), and fails on release 2.0's placed partition, which has
+no spares.
 
 The checks on the final data run from ``make signoff``. Each was seen to fail on a bad
 input, kept in tests/cases/ or built by the check itself. Their results on the clean run
@@ -213,6 +215,12 @@ are in runs/closure.rst.
        each level
      - the placed partition (8 misses), the top with the partitions' clock pins
        counted as flops (skew 2.206 ns), and S5 against the earlier 0.3 ns share
+   * - ``spare-check``
+     - the spares of both final databases by kind and cluster, each FIRM and of its
+       planned cell, their share of the cell area, the largest distance to a cluster,
+       every input tied and every output unloaded
+     - a copy of the final partition that ``tests/spares/make_case.py`` writes, with one
+       spare gate driving another and one spare flop a size larger
    * - ``antenna-strict``
      - the kit's antenna deck in the stricter form on the assembled GDS, every marked
        gate a miss

@@ -107,8 +107,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's own tests and the occupancy search, `signoff run --only
 lock,design,bench,coverage,mutants` of both 100 MHz configurations and `--only
 lock,design,bench` of both 85 MHz ones, the partition flow through placement at 10 ns
-with the floorplan and scan check (which must also fail on the unstitched floorplan
-database), and `signoff run --early` on the placed partition and the top's synthesized
+with the floorplan, scan and spare cell check (which must also fail on the unstitched
+floorplan database), and `signoff run --early` on the placed partition and the top's synthesized
 netlist.
 
 Other targets: `make vectors` regenerates the bench vectors from the model, `make bench`
@@ -125,7 +125,8 @@ come the project's own checks: the clock figures of each level (`part-clock`,
 `top-clock`), flat timing across both levels at 10 ns and at 11.76 ns (`flat-timing`,
 and again with `GRADE=85mhz`), IR drop summed per rail and grid current from the
 workload at 100 MHz (`power-check`), the TopMetal2 spacing rule (`tm2-check`), the kit's
-antenna deck in its stricter form on the assembled GDS (`antenna-strict`), a shift
+antenna deck in its stricter form on the assembled GDS (`antenna-strict`), the spare
+cells of both levels (`spare-check`), a shift
 through every scan chain (`scan-check`) and the four-state reset check (`xcheck`), and
 last the hand-off views in build/views (`views`). The steps run as a graph, three at a
 time, so that the sign-off runs overlap each other and the top's layout. Each step
