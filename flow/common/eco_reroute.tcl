@@ -1,0 +1,44 @@
+# Nets that extraction reads in pieces, routed again on the ECO's database
+
+# The detailed router can leave a net joined only where two of its shapes touch, which
+# layout checks accept and extraction does not: in S21 three spare tie nets came out in
+# two pieces each, and sign-off's parasitics check failed on them. Their wires go, and
+# they are routed again. A held net is released for the routing and held again after it.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+
+set stream [open $::env(RESULTS_DIR)/6_1_split_nets.txt]
+set names [split [string trim [read $stream]] "\n"]
+close $stream
+global_route -start_incremental
+set held {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: no net $name"
+  }
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held $net
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $names] nets in pieces routed again"
+global_route -end_incremental
+set route_args [list -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+foreach net $held {
+  $net setDoNotTouch 1
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
