@@ -9,7 +9,9 @@ grade or at 11.76 ns in the 85 MHz bin, on the same layout. The figures here com
 the clean sign-off run of release 2.0, T22 (top) on S18 (partition), unless a row names
 an earlier run. Release 2.0 is a drop-in for release 1.2: ports, pins, pin order, outline
 and the clock and supply pins are unchanged, while every cell, wire and timing figure is
-new, so integration must take every view again (Views).
+new, so integration must take every view again (Views). Main holds the work towards
+release 2.1, which adds spare cells at both levels (specification, Spare cells) and is
+not signed off yet. Until it is, release 2.0 at commit 4e25d01 is the block to integrate.
 
 Outline and abutment
 ====================

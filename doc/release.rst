@@ -16,7 +16,7 @@ folder, by ``make signoff``. Files that a release names and that main no longer 
      - Commit to check out
      - Clean run, at commit
    * - 2.0
-     - 4e25d01, or any later commit of main until the next release
+     - 4e25d01 (main after 1b9d665 holds the work towards 2.1)
      - S18 and T22, at 4e25d01
    * - 1.2
      - 8999c23
@@ -32,6 +32,37 @@ Since 1.2 the RTL and bench on main hold release 1.2's function: ``eco/gain/rtl.
 and ``eco/gain/tests.patch`` were applied to ``rtl/`` and ``tb/`` byte for byte, and the
 ECO's script and configurations left main.
 
+Release 2.1, in progress
+========================
+
+Release 2.1 adds spare cells at both levels for metal-only fixes after the base layers
+are fixed (specification, Spare cells), and makes the hand-off views on the cell
+libraries that sign-off reads. Its plan was reviewed (R43 to R49 in
+doc/design_review.rst). Synthesis, the RTL, the outline, the partition frame, pins and
+pin order, macro placement, H-tree and SRAM advance are release 2.0's.
+
+It is not signed off. The clean run S21 and T26 at bc87921 failed the partition's
+``parasitics`` check at both grades, on three spare tie nets that extraction read in two
+pieces while LVS found them whole, and the partition's clock report missed on the same
+nets (runs/release_2_1.rst). The ECO stage now finds such nets in its own extraction and
+routes them again (b796802). What remains is a new clean ``make signoff`` with all four
+configurations passing, ``signoff run --release`` on its data, and the figures of the
+README, the integration notes and runs/views_reports.rst taken from that run.
+
+Changes from 2.0 so far
+-----------------------
+
+* Spares after global placement by ``flow/common/spare_cells.tcl`` at both levels, FIRM,
+  the gates and ties ``dont_touch``, the flops clocked, reset and stitched into the chains;
+  ``make spare-check`` on both final databases, and the spare count and distance in the
+  CI floorplan check.
+* The ECO sizes up every driver within 5% of its capacitance limit from the timer's full
+  list (R44), puts the command units back before it writes its SDC, and routes again the
+  nets that extraction reads in pieces.
+* The block's Liberty views and the flat reports read sign-off's cell libraries.
+  ``reports/library_margin.txt`` gives each level's worst setup at both grades with the
+  kit's release 0.1.4, and ``make views`` writes the SDC views of both grades.
+
 Release 2.0
 ===========
 
@@ -42,8 +73,9 @@ final databases and GDS is signed off at 10.0 ns by ``signoff/ssc_part_100mhz.to
 ``signoff/ssc_top.toml``. Release 2.0 is commit 4e25d01. The clean ``make signoff`` run on
 an empty build folder of a fresh clone of that commit (S18 for the partition, T22 for the
 top, recorded in runs/release_2_0.rst) gave the layouts, the figures in the README and the
-hand-off views that it writes to build/views/. Later commits on main change documents,
-records, runs/signoff.csv, the layout pictures and signoff/pending only. No tag was set.
+hand-off views that it writes to build/views/. The commits after it up to 1b9d665 change
+documents, records, runs/signoff.csv, the layout pictures and signoff/pending only, and
+the later ones are the work towards 2.1. No tag was set.
 An earlier clean run of the grade, S15 and T21 at f9d23e6, passed all four sign-off
 configurations but missed the partition's skew share (0.586 ns against 0.55 ns); it is
 not the release.

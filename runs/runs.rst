@@ -491,3 +491,53 @@ modes and corners.
      - 0
      - 96,662
      - 4e25d01
+   * - S19
+     - ssc_part
+     - spare trial on release 2.0's floorplan, 24 clusters of 15 cells placed row by row; routed, ECO, sign-off at 10 ns (pass, 30 passed); the first ECO wrote its SDC with fF loads (runs/release_2_1.rst)
+     - +0.291
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 321,653
+     - 771cc2f, ECO of bc87921
+   * - T23
+     - ssc_top
+     - spare trial, 7 clusters: no row for a centre in the corridor, then the placer's padding check (63 spares), then 288 um to the farthest cell
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - 
+     - 771cc2f with its fixes
+   * - T24
+     - ssc_top
+     - the same with the clusters fitted inside the block; routed and ECO on release 2.0's partition views, sign-off at 10 ns: capacitance 300.04 fF on ``output1019`` against 300, then six output buffers sized up by the new ECO rule
+     - +0.275
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 98,409
+     - 771cc2f, ECO of d55cd6b
+   * - S20
+     - ssc_part
+     - placement with the final cluster (18 cells in one block of three rows); placed utilization 57.2%, farthest logic cell 153.7 um from its cluster
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - 
+     - d55cd6b
+   * - T25
+     - ssc_top
+     - the same at the top, farthest logic cell 221.6 um from its cluster
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - 
+     - d55cd6b

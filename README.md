@@ -85,11 +85,23 @@ partition's skew share with the platform's figures. No RTL change was needed.
 configurations (30 passed for each partition configuration, 31 for each top configuration).
 doc/release.rst gives every release.
 
+## Release 2.1, in progress
+
+Main holds the work towards release 2.1: spare cells at both levels for metal-only
+fixes, 24 clusters in the partition and 7 at the top of 18 cells each, about 1.5% of
+each level's cell area (doc/spec.rst, Spare cells), and hand-off views made on the cell
+libraries that sign-off reads, with the library margin of the kit's later cell release
+and the SDC views of both grades. Release 2.1 is not signed off. Its clean run S21 and
+T26 at bc87921 failed the partition's parasitics check on three spare tie nets that
+extraction read in two pieces (runs/release_2_1.rst), and the ECO now routes such nets
+again (b796802), which needs a new clean run. Until then release 2.0 is the block to
+integrate, and the figures above are its own.
+
 Each release is rebuilt from its own commit, in a fresh clone with an empty build folder:
 
 | Release | Commit | Rebuild |
 | --- | --- | --- |
-| 2.0 | 4e25d01 | `make signoff` |
+| 2.0 | 4e25d01 | `git checkout 4e25d01 && make signoff` |
 | 1.2 | 8999c23 (clean run at e0ad78b) | `git checkout 8999c23 && make signoff` (release 1.1's databases, the ECO and both ECO sign-offs) |
 | 1.1 | a307ad2 (clean run at f2307b7) | `git checkout a307ad2 && make signoff` |
 
