@@ -45,7 +45,8 @@ It is not signed off. The clean run S21 and T26 at bc87921 failed the partition'
 ``parasitics`` check at both grades, on three spare tie nets that extraction read in two
 pieces while LVS found them whole, and the partition's clock report missed on the same
 nets (runs/release_2_1.rst). The ECO stage now finds such nets in its own extraction and
-routes them again (b796802). What remains is a new clean ``make signoff`` with all four
+routes them again (b796802). S21's partition with the three nets routed so passed
+sign-off at 10 ns on its own (30 passed), as a trial. What remains is a new clean ``make signoff`` with all four
 configurations passing, ``signoff run --release`` on its data, and the figures of the
 README, the integration notes and runs/views_reports.rst taken from that run.
 

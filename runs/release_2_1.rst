@@ -139,3 +139,99 @@ named the same three nets. Routed again on S21's final partition
 (``flow/common/eco_reroute.tcl``, 4 min), the next extraction found none. The ECO stage
 now repeats extraction, this search and the rerouting up to three times before its final
 report (commit b796802). That commit has not had a clean run yet.
+
+The top (T26) was laid out on S21's views in 647 s, and its sign-off at both grades
+failed only ``levels``, which reads the partition's verdict::
+
+   SIGNOFF FAIL ssc_top_100mhz (not signed off): 29 passed; failed: levels
+
+The run then ended with status 2 after 11,338 s. Every other step passed: the top's
+clock report, flat timing at both periods, IR drop and grid current, the shift through
+all ten chains, the four-state check, the spare check and the views. Against S18 and
+T22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S18, T22 at 10 ns
+     - S21, T26 at 10 ns
+     - S21, T26 at 11.76 ns
+   * - Partition setup, hold (ns)
+     - +0.235, +0.081
+     - +0.273, +0.086
+     - +1.518, +0.086
+   * - Top setup, hold (ns)
+     - +0.278, +0.140
+     - +0.113, +0.095
+     - +1.873, +0.095
+   * - Flat setup in ``func`` and ``bist`` (ns)
+     - +0.278
+     - +0.113
+     - +1.873
+   * - Flat setup in ``shift`` (ns)
+     - +40.278
+     - +40.113
+     - +40.113
+   * - Flat hold, slow and fast (ns)
+     - +0.228, +0.081
+     - +0.184, +0.086
+     - the same
+   * - Skew, flat, slow and fast (ns)
+     - 0.282, 0.129
+     - 0.456, 0.196
+     - same layout
+   * - Skew inside the partition, slow and fast (ns)
+     - 0.282, 0.129
+     - 0.452, 0.192
+     - same layout
+   * - Insertion, flat, slow and fast (ns)
+     - 2.526, 1.110
+     - 2.665, 1.175
+     - same layout
+   * - SRAM advance against the mean, slow (ns)
+     - 0.693 to 0.761
+     - 0.747 to 0.819
+     - same layout
+   * - Partition cells, cell area (um²)
+     - 17,862, 316,112
+     - 18,324, 321,878, of which 432 and 5,138 spares
+     - same layout
+   * - Top cells, cell area (um²)
+     - 5,487, 96,662
+     - 5,654, 98,700, of which 126 and 1,499 spares
+     - same layout
+   * - Hold buffers, partition and top
+     - 2.0%, 2.4%
+     - 1.9%, 2.5%
+     - same layout
+   * - Workload power, partition and block (mW)
+     - 46.371, 194.023
+     - 46.604, 195.019
+     - 39.630, 165.839
+   * - IR drop summed, VDD and VSS
+     - 0.17%, 0.19%
+     - 0.17%, 0.17%
+     -
+
+The top lost 0.165 ns on its worst path, the same one as in T22, from
+``u_input_stage.beat_data[17]`` to ``u_bearing_map.step_q[15]``. The block's library
+margin with the kit's release 0.1.4 is -0.123 ns on that path at 10 ns (+1.637 ns at
+11.76 ns), and the partition's +0.224 ns. The partition's skew grew from 0.282 to
+0.452 ns, within its 0.55 ns share. Neither is judged further here, since the run is
+not the release.
+
+S21's final partition with its three nets routed again by hand (the steps of the ECO's
+new rounds, 5 min) then had sign-off at 10 ns on its own, to see that the fix leaves the
+rest as it was::
+
+   SIGNOFF PASS ssc_part_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with +0.278 ns of setup and +0.085 ns of hold. This copy is a trial and not a release:
+the next clean run must give the same through ``make signoff``.
+
+What was not run: a clean run of b796802, ``signoff run --release``, the 85 MHz
+partition sign-off and the top's on the rerouted copy, and the metal-only fix itself,
+which comes with the first functional ECO. The README, the integration notes and
+runs/views_reports.rst still give release 2.0's figures (S18 and T22), since release 2.1
+is not signed off.

@@ -541,3 +541,23 @@ modes and corners.
      - 
      - 
      - d55cd6b
+   * - S21
+     - ssc_part
+     - clean make signoff of release 2.1 at bc87921: sign-off at 10 ns and 11.76 ns fail on ``parasitics`` alone (three spare tie nets in two pieces), clock report misses on the same nets, skew 0.452 ns; routing 1 h 43 min
+     - +0.273
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 321,878
+     - bc87921
+   * - T26
+     - ssc_top
+     - the same clean run, top on S21's views; sign-off at 10 ns fails on ``levels`` alone (the partition's verdict)
+     - +0.113
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 98,700
+     - bc87921

@@ -4,6 +4,8 @@
 # layout checks accept and extraction does not: in S21 three spare tie nets came out in
 # two pieces each, and sign-off's parasitics check failed on them. Their wires go, and
 # they are routed again. A held net is released for the routing and held again after it.
+# Clock nets are left as they are, since the tree's balance and the top's drawn H-tree
+# rest on their wires; sign-off judges them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(FASTROUTE_TCL)
@@ -19,6 +21,10 @@ foreach name $names {
   if {$net eq "NULL"} {
     error "ECO: no net $name"
   }
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "ECO: clock net $name is in pieces and is left as it is"
+    continue
+  }
   if {[$net isDoNotTouch]} {
     $net setDoNotTouch 0
     lappend held $net
@@ -28,7 +34,7 @@ foreach name $names {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [llength $names] nets in pieces routed again"
+puts "ECO: nets in pieces routed again: [llength $names] listed, [llength $held] held"
 global_route -end_incremental
 set route_args [list -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
