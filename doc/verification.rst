@@ -200,9 +200,11 @@ are in runs/closure.rst.
        control output known after it
      - ``tests/cases/xcheck_reset_sync.sv``, a synchronizer without reset
    * - ``flat-timing``
-     - both final netlists linked, each SPEF read with its instance path, every mode at
-       both corners, with the clock figures
-     - missing inputs, and the real misses of T8 and T9
+     - both final netlists linked with one SPEF of both levels, in which each net across
+       a partition pin is joined into one, every mode at both corners, with the clock
+       figures. Every driver with a load must have its full parasitics.
+     - missing inputs, the real misses of T8 and T9, and a partition SPEF without its
+       ``clk`` net that ``tests/flat/make_case.py`` writes
    * - ``power-check``
      - IR drop of both levels summed per rail, and every grid segment and via against
        the technology LEF's DC limits

@@ -47,10 +47,30 @@ scan-check:
 	  $(SCAN_TOP_CHAINS) $(SCAN_PART_CHAINS) || status=1; \
 	exit $$status
 
-flat-timing:
-	python3 $(CHECKS_REPO)/tests/flat/run.py --out $(CHECKS_BUILD)/flat \
-	  --top-netlist $(FLAT_TOP_NETLIST) --part-netlist $(FLAT_PART_NETLIST) \
-	  --top-parasitics $(FLAT_TOP_PARASITICS) --part-parasitics $(FLAT_PART_PARASITICS) \
+# One flat SPEF per corner in which the nets across the partition pins are whole. A copy
+# of the partition's SPEF without its clk net must fail the parasitics check first.
+FLAT_SPEF = $(CHECKS_BUILD)/flat/spef
+FLAT_BAD = $(CHECKS_BUILD)/flat/bad_input
+FLAT_JOIN = python3 $(CHECKS_REPO)/flow/views/join_spef.py
+FLAT_RUN = python3 $(CHECKS_REPO)/tests/flat/run.py --top-netlist $(FLAT_TOP_NETLIST) \
+  --part-netlist $(FLAT_PART_NETLIST)
+
+$(FLAT_SPEF)/%.spef: $(FLAT_TOP_PARASITICS)/%.spef $(FLAT_PART_PARASITICS)/%.spef $(CHECKS_REPO)/flow/views/join_spef.py
+	mkdir -p $(@D)
+	$(FLAT_JOIN) --top $< --part $(word 2,$^) --out $@
+
+flat-timing: $(FLAT_SPEF)/slow_1p08V_125C.spef $(FLAT_SPEF)/fast_1p32V_m40C.spef
+	mkdir -p $(FLAT_BAD)
+	python3 $(CHECKS_REPO)/tests/flat/make_case.py --port clk $(FLAT_PART_PARASITICS)/slow_1p08V_125C.spef \
+	  $(FLAT_BAD)/ssc_part_slow_1p08V_125C.spef
+	$(FLAT_JOIN) --top $(FLAT_TOP_PARASITICS)/slow_1p08V_125C.spef \
+	  --part $(FLAT_BAD)/ssc_part_slow_1p08V_125C.spef --out $(FLAT_BAD)/slow_1p08V_125C.spef
+	! $(FLAT_RUN) --out $(FLAT_BAD) --parasitics $(FLAT_BAD) --modes func --corners slow --parasitics-only \
+	  > $(FLAT_BAD)/run.log
+	grep -q '^FAIL func slow parasitics: [0-9]* drivers partially annotated' $(FLAT_BAD)/run.log
+	test $$(grep -c '^parasitics gap: clk_htree_leg_u_part[0-3] ' $(FLAT_BAD)/func_slow.log) -eq 4
+	rm -f $(FLAT_BAD)/*.spef
+	$(FLAT_RUN) --out $(CHECKS_BUILD)/flat --parasitics $(FLAT_SPEF) \
 	  $(if $(FLAT_TOP_REPORT),--top-report $(FLAT_TOP_REPORT)) $(if $(FLAT_PART_REPORT),--part-report $(FLAT_PART_REPORT))
 
 power-check:

@@ -1,7 +1,8 @@
 # Flat timing of ssc_top with its four partitions, one mode and one corner a session
 #
 # Run by tests/flat/run.py from the repository root, with FLAT_MODE, FLAT_CORNER,
-# FLAT_TOP_NETLIST, FLAT_PART_NETLIST, FLAT_TOP_SPEF, FLAT_PART_SPEF and FLAT_LIBS.
+# FLAT_TOP_NETLIST, FLAT_PART_NETLIST, FLAT_SPEF and FLAT_LIBS. FLAT_PARASITICS_ONLY=1
+# ends the session after the parasitics are judged.
 
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set insertion_limit 5.1
@@ -21,7 +22,7 @@ proc figure {name value} {
   puts [format "FIGURE %s %s %s %.4f" $::env(FLAT_MODE) $::env(FLAT_CORNER) $name $value]
 }
 
-foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_PART_NETLIST FLAT_TOP_SPEF FLAT_PART_SPEF FLAT_LIBS} {
+foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_PART_NETLIST FLAT_SPEF FLAT_LIBS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL $name is not set"
     exit 1
@@ -31,7 +32,7 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set sdc constraints/ssc_top/$mode.sdc
 foreach path [concat $::env(FLAT_LIBS) $::env(FLAT_TOP_NETLIST) $::env(FLAT_PART_NETLIST) \
-                $::env(FLAT_TOP_SPEF) $::env(FLAT_PART_SPEF) $sdc] {
+                $::env(FLAT_SPEF) $sdc] {
   if {![file readable $path]} {
     stop "input: cannot read $path"
   }
@@ -58,24 +59,35 @@ foreach instance $partitions {
 }
 
 # parasitics
+# The SPEF holds both levels with every net that crosses a partition pin joined into one
+# (flow/views/join_spef.py). Read level by level with read_spef -path, OpenSTA keeps only
+# the top's piece of such a net and times it with no wire at all.
+source flow/views/annotation.tcl
 sta::redirect_string_begin
-foreach instance $partitions {
-  read_spef -path $instance $::env(FLAT_PART_SPEF)
-}
-read_spef $::env(FLAT_TOP_SPEF)
+read_spef $::env(FLAT_SPEF)
 set spef_log [sta::redirect_string_end]
 set spef_warnings [regexp -all -line {^(Warning|Error).*} $spef_log]
 if {$spef_warnings} {
   regexp -line {^(Warning|Error).*} $spef_log first
   item 0 "parasitics: $spef_warnings warnings from read_spef, first: $first"
 } else {
-  item 1 "parasitics: both SPEF files read without a warning"
+  item 1 "parasitics: the flat SPEF read without a warning"
 }
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-foreach line [split [string trim $annotation] "\n"] {
-  puts "note: $mode $corner $line"
+if {[catch {parasitic_gaps} gaps]} {
+  item 0 "parasitics: $gaps"
+} else {
+  foreach line [dict get $gaps summary] {
+    puts "note: $mode $corner $line"
+  }
+  lassign [parasitic_gaps_text $gaps] passed text
+  item $passed "parasitics: $text"
+  foreach entry [concat [dict get $gaps partial] [dict get $gaps loaded]] {
+    puts "parasitics gap: $entry"
+  }
+}
+if {[info exists ::env(FLAT_PARASITICS_ONLY)] && $::env(FLAT_PARASITICS_ONLY) eq "1"} {
+  puts "SESSION DONE"
+  exit 0
 }
 
 # constraints

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Flat timing of both levels in OpenSTA: every mode at the slow and fast corners.
 
-Run from anywhere; paths are taken from the repository root. The per-level figures
-of signoff's own runs are printed beside the flat ones when their report.json is given.
+Run from anywhere; paths are taken from the repository root. The parasitics are one
+flat SPEF per corner from flow/views/join_spef.py. The per-level figures of signoff's own
+runs are printed beside the flat ones when their report.json is given.
 """
 
 import argparse
@@ -37,12 +38,15 @@ def arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-netlist", required=True, type=pathlib.Path)
     parser.add_argument("--part-netlist", required=True, type=pathlib.Path)
-    parser.add_argument("--top-parasitics", required=True, type=pathlib.Path, help="folder with CORNER.spef")
-    parser.add_argument("--part-parasitics", required=True, type=pathlib.Path, help="folder with CORNER.spef")
+    parser.add_argument("--parasitics", required=True, type=pathlib.Path,
+                        help="folder with the flat CORNER.spef of both levels")
     parser.add_argument("--top-report", help="signoff's report.json of the top")
     parser.add_argument("--part-report", help="signoff's report.json of the partition")
     parser.add_argument("--out", required=True, help="folder for the session logs")
     parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
+    parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
+    parser.add_argument("--parasitics-only", action="store_true",
+                        help="end each session once the parasitics are judged")
     return parser.parse_args()
 
 
@@ -53,8 +57,8 @@ def session(args, mode, corner, out):
                        FLAT_MODE=mode, FLAT_CORNER=corner,
                        FLAT_TOP_NETLIST=str(ROOT / args.top_netlist),
                        FLAT_PART_NETLIST=str(ROOT / args.part_netlist),
-                       FLAT_TOP_SPEF=str(ROOT / args.top_parasitics / setting["spef"]),
-                       FLAT_PART_SPEF=str(ROOT / args.part_parasitics / setting["spef"]),
+                       FLAT_SPEF=str(ROOT / args.parasitics / setting["spef"]),
+                       FLAT_PARASITICS_ONLY="1" if args.parasitics_only else "0",
                        FLAT_LIBS=" ".join(str(lib) for lib in setting["libs"]))
     log = out / f"{mode}_{corner}.log"
     try:
@@ -96,33 +100,9 @@ def level_figures(path, name):
     return found, None
 
 
-def main():
-    args = arguments()
-    out = ROOT / args.out
-    out.mkdir(parents=True, exist_ok=True)
-    needed = [args.top_netlist, args.part_netlist, ROOT / "constraints/ssc_top/func.sdc"]
-    for setting in CORNERS.values():
-        needed += setting["libs"] + [folder / setting["spef"] for folder in (args.top_parasitics, args.part_parasitics)]
-    needed += [pathlib.Path(path) for path in (args.top_report, args.part_report) if path]
-    missing = [str(path) for path in needed if not (ROOT / path).is_file()]
-    for path in missing:
-        print(f"FAIL input: cannot read {path}")
-    if missing:
-        print(f"FLAT FAIL: {len(missing)} inputs missing")
-        sys.exit(1)
-
+def clock_table(args, figures):
+    """Print the flat clock figures beside signoff's per-level ones; returns the failures."""
     failures = 0
-    figures = {}
-    for mode in args.modes:
-        for corner in CORNERS:
-            lines, found, _ = session(args, mode, corner, out)
-            for line in lines:
-                print(line)
-            failures += sum(line.startswith("FAIL") for line in lines)
-            if mode == "func":
-                figures.update(found)
-
-    # flat against per-level clock figures
     print()
     print(f"{'clock figure (ns)':34} {'slow':>8} {'fast':>8}")
     names = [("insertion, flat", "insertion_ns"), ("skew, flat", "skew_ns"), ("tap spread, flat", "tap_spread_ns"),
@@ -142,6 +122,37 @@ def main():
             failures += 1
             continue
         print(f"{name + ' by signoff':34} " + ", ".join(f"{key} {value:.3f}" for key, value in found.items()))
+    return failures
+
+
+def main():
+    args = arguments()
+    out = ROOT / args.out
+    out.mkdir(parents=True, exist_ok=True)
+    needed = [args.top_netlist, args.part_netlist, ROOT / "constraints/ssc_top/func.sdc"]
+    for corner in args.corners:
+        needed += CORNERS[corner]["libs"] + [args.parasitics / CORNERS[corner]["spef"]]
+    needed += [pathlib.Path(path) for path in (args.top_report, args.part_report) if path]
+    missing = [str(path) for path in needed if not (ROOT / path).is_file()]
+    for path in missing:
+        print(f"FAIL input: cannot read {path}")
+    if missing:
+        print(f"FLAT FAIL: {len(missing)} inputs missing")
+        sys.exit(1)
+
+    failures = 0
+    figures = {}
+    for mode in args.modes:
+        for corner in args.corners:
+            lines, found, _ = session(args, mode, corner, out)
+            for line in lines:
+                print(line)
+            failures += sum(line.startswith("FAIL") for line in lines)
+            if mode == "func":
+                figures.update(found)
+
+    if not args.parasitics_only:
+        failures += clock_table(args, figures)
 
     if failures:
         print(f"FLAT FAIL: {failures} items")
