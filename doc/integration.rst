@@ -280,7 +280,12 @@ the SPEF of both levels and the SDC. The SDC views come in one set for each grad
 period that ``signoff/ssc_top.toml`` signs off. Both sets are written on the same
 netlists, because the grades share one layout. The block's Liberty views and the flat
 reports are timed with the Liberty files that sign-off reads, the flow platform's copies
-of the cell views (release 0.1.3) and the kit's SRAM views.
+of the cell views (release 0.1.3) and the kit's SRAM views. Their parasitics are one SPEF
+of the whole block per corner, which ``flow/views/join_spef.py`` joins from the two
+levels' extraction, so that a net across a partition pin carries its wire on both sides
+of the pin. Flat timing that reads each level's SPEF with its instance path instead
+(``read_spef -path``) leaves these nets with no wire at all in OpenSTA, the partitions'
+clock feeds included.
 
 The kit's own later cell release, 0.1.4, reads some paths slower.
 ``reports/library_margin.txt`` gives the worst setup slack of each level with it at the

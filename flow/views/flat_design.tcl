@@ -1,5 +1,6 @@
 # ssc_top with its four partitions, flat, or ssc_part alone (VIEWS_DESIGN), on one
-# corner's libraries and parasitics
+# corner's libraries and parasitics (VIEWS_SPEF, for ssc_top the flat SPEF of
+# flow/views/join_spef.py)
 
 set partitions {u_part0 u_part1 u_part2 u_part3}
 
@@ -15,18 +16,18 @@ if {[info exists ::env(VIEWS_DESIGN)] && $::env(VIEWS_DESIGN) ne ""} {
 if {$design ni {ssc_top ssc_part}} {
   fail "VIEWS_DESIGN is $design, not ssc_top or ssc_part"
 }
-set needed {VIEWS_LIBS VIEWS_PART_NETLIST VIEWS_PART_SPEF}
+set needed {VIEWS_LIBS VIEWS_PART_NETLIST VIEWS_SPEF}
 if {$design eq "ssc_top"} {
-  lappend needed VIEWS_TOP_NETLIST VIEWS_TOP_SPEF
+  lappend needed VIEWS_TOP_NETLIST
 }
 foreach name $needed {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
-set inputs [concat $::env(VIEWS_LIBS) $::env(VIEWS_PART_NETLIST) $::env(VIEWS_PART_SPEF)]
+set inputs [concat $::env(VIEWS_LIBS) $::env(VIEWS_PART_NETLIST) $::env(VIEWS_SPEF)]
 if {$design eq "ssc_top"} {
-  lappend inputs $::env(VIEWS_TOP_NETLIST) $::env(VIEWS_TOP_SPEF)
+  lappend inputs $::env(VIEWS_TOP_NETLIST)
 }
 foreach path $inputs {
   if {![file readable $path] || [file size $path] == 0} {
@@ -59,19 +60,23 @@ if {$design eq "ssc_top"} {
 }
 
 # parasitics
+# Read level by level with read_spef -path, OpenSTA would keep only the top's piece of
+# each net that crosses a partition pin and time it with no wire at all.
+source [file join [file dirname [info script]] annotation.tcl]
 sta::redirect_string_begin
-if {$design eq "ssc_top"} {
-  foreach instance $partitions {
-    read_spef -path $instance $::env(VIEWS_PART_SPEF)
-  }
-  read_spef $::env(VIEWS_TOP_SPEF)
-} else {
-  read_spef $::env(VIEWS_PART_SPEF)
-}
+read_spef $::env(VIEWS_SPEF)
 set spef_log [sta::redirect_string_end]
 if {[regexp -line {^(Warning|Error).*} $spef_log first]} {
   fail "parasitics: [regexp -all -line {^(Warning|Error)} $spef_log] warnings from read_spef, first: $first"
 }
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [string trim [sta::redirect_string_end]]
+if {[catch {parasitic_gaps} gaps]} {
+  fail "parasitics: $gaps"
+}
+set annotation [join [dict get $gaps summary] "\n"]
+lassign [parasitic_gaps_text $gaps] passed text
+if {!$passed} {
+  puts "FAIL parasitics: $text"
+}
+foreach entry [concat [dict get $gaps partial] [dict get $gaps loaded]] {
+  puts "parasitics gap: $entry"
+}

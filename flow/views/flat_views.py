@@ -63,6 +63,8 @@ def arguments():
     parser.add_argument("--part-netlist", required=True, type=pathlib.Path)
     parser.add_argument("--top-parasitics", required=True, type=pathlib.Path, help="folder with CORNER.spef")
     parser.add_argument("--part-parasitics", required=True, type=pathlib.Path, help="folder with CORNER.spef")
+    parser.add_argument("--flat-parasitics", required=True, type=pathlib.Path,
+                        help="folder with the CORNER.spef that join_spef.py wrote from the two above")
     parser.add_argument("--constraints", required=True, type=pathlib.Path, help="folder with MODE.sdc of ssc_top")
     parser.add_argument("--partition-sdc", required=True, type=pathlib.Path)
     parser.add_argument("--jobs", type=int, default=4)
@@ -70,7 +72,7 @@ def arguments():
     parser.add_argument("--grades", nargs="+", default=[], help="grades of the library margin")
     args = parser.parse_args()
     for name in ("out", "top_netlist", "part_netlist", "top_parasitics", "part_parasitics",
-                 "constraints", "partition_sdc"):
+                 "flat_parasitics", "constraints", "partition_sdc"):
         path = getattr(args, name)
         setattr(args, name, path if path.is_absolute() else (pathlib.Path.cwd() / path).resolve())
     args.jobs = max(1, min(args.jobs, 4))
@@ -99,7 +101,8 @@ def inputs_missing(args, corners, modes, cells=PLATFORM_CELLS):
     needed += [args.constraints / f"{mode}.sdc" for mode in modes]
     for corner in corners:
         needed += libraries(corner, cells)
-        needed += [folder / CORNERS[corner]["spef"] for folder in (args.top_parasitics, args.part_parasitics)]
+        needed += [folder / CORNERS[corner]["spef"]
+                   for folder in (args.top_parasitics, args.part_parasitics, args.flat_parasitics)]
     return [str(path) for path in needed if not path.is_file() or path.stat().st_size == 0]
 
 
@@ -131,8 +134,8 @@ def design_environment(args, corner, cells=PLATFORM_CELLS, design="ssc_top"):
             "VIEWS_DESIGN": design,
             "VIEWS_TOP_NETLIST": str(args.top_netlist),
             "VIEWS_PART_NETLIST": str(args.part_netlist),
-            "VIEWS_TOP_SPEF": str(args.top_parasitics / setting["spef"]),
-            "VIEWS_PART_SPEF": str(args.part_parasitics / setting["spef"])}
+            "VIEWS_SPEF": str((args.flat_parasitics if design == "ssc_top" else args.part_parasitics)
+                              / setting["spef"])}
 
 
 def run_all(jobs, count):
@@ -315,7 +318,8 @@ def table(header, rows):
 def source_lines(args):
     cells = libraries("slow")[0]
     return [f"Netlists: {args.top_netlist}, {args.part_netlist}",
-            f"Parasitics: {args.top_parasitics}, {args.part_parasitics} (per corner)",
+            f"Parasitics: {args.flat_parasitics} (per corner), joined from {args.top_parasitics} "
+            f"and {args.part_parasitics}",
             f"Liberty: {cells.parent}, cell release {cell_release(cells) or 'unknown'}, SRAM views from {SRAM}",
             f"Constraints: {args.constraints}/{{func,bist,shift}}.sdc, budgets from {args.partition_sdc}",
             f"Written by flow/views/flat_views.py reports on {datetime.datetime.now():%Y-%m-%d %H:%M}."]
@@ -588,7 +592,8 @@ def margin(args):
               f"Cell views: {libraries('slow', KIT_CELLS)[0]}",
               f"SRAM views: {libraries('slow', KIT_CELLS)[1]}",
               f"Partition: {args.part_netlist}, {args.part_parasitics / CORNERS['slow']['spef']}",
-              f"Top: {args.top_netlist}, {args.top_parasitics / CORNERS['slow']['spef']}",
+              f"Top: {args.top_netlist}, {args.flat_parasitics / CORNERS['slow']['spef']} (both levels, "
+              f"joined from {args.top_parasitics} and {args.part_parasitics})",
               f"Constraints: {args.partition_sdc.parent}/{{func,bist}}.sdc, "
               f"{args.constraints}/{{func,bist}}.sdc",
               f"Written by flow/views/flat_views.py margin on {datetime.datetime.now():%Y-%m-%d %H:%M}.", ""]

@@ -34,7 +34,7 @@ proc header {path title} {
   puts $stream "# ssc_top with u_part0..3 flat, $::mode mode, $::corner corner"
   puts $stream "# libraries $::env(VIEWS_LIBS)"
   puts $stream "# netlists $::env(VIEWS_TOP_NETLIST) $::env(VIEWS_PART_NETLIST)"
-  puts $stream "# parasitics $::env(VIEWS_TOP_SPEF) $::env(VIEWS_PART_SPEF)"
+  puts $stream "# parasitics $::env(VIEWS_SPEF)"
   puts $stream "# constraints $::env(VIEWS_SDC)"
   foreach line [split $::annotation "\n"] {
     puts $stream "# $line"
