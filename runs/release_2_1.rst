@@ -230,8 +230,229 @@ rest as it was::
 with +0.278 ns of setup and +0.085 ns of hold. This copy is a trial and not a release:
 the next clean run must give the same through ``make signoff``.
 
-What was not run: a clean run of b796802, ``signoff run --release``, the 85 MHz
-partition sign-off and the top's on the rerouted copy, and the metal-only fix itself,
-which comes with the first functional ECO. The README, the integration notes and
-runs/views_reports.rst still give release 2.0's figures (S18 and T22), since release 2.1
-is not signed off.
+Not run on S21 and T26: ``signoff run --release``, and the 85 MHz partition sign-off
+and the top's on the rerouted copy. The clean run S22 and T27 below replaced this one.
+
+Flat timing with joined parasitics
+----------------------------------
+
+While the library margin of S21 and T26 was being traced, the flat sessions' annotation
+report showed 514 drivers with partial parasitics, of which only 12 were the split tie
+nets (three in each partition copy). The other 502 are every net that crosses a
+partition pin. Read level by level with ``read_spef -path``, OpenSTA keeps such a net
+under the top's name, finds the partition's loads missing from the top's piece, and
+times the whole net with pin capacitance only::
+
+   Net clk_htree_leg_u_part0
+    Pin capacitance: 0.0292-0.0363
+    Wire capacitance: 0.0000
+
+The partition's side of that net alone is about 120 fF. So the flat timing check and
+the flat views had timed every partition clock feed and every crossing without its
+wires since they were written. Sign-off is not affected, since it times each level on
+its own extraction and the top through the partition's Liberty views.
+
+``flow/views/join_spef.py`` now writes one SPEF of the whole block per corner, in which
+each net across a partition pin is one ``*D_NET`` joined at an internal node where the
+pin was, and both the flat timing check and the flat views read it (commits 174a066,
+fd06b46, 94dd612). Each flat session fails if a driver is partly annotated or if a
+driver with a load has no parasitics, and ``make flat-timing`` first runs a copy of the
+partition's SPEF without its ``clk`` net, which must fail and name the four clock legs.
+It did. On S21 and T26 the new check failed in every session on the 12 split tie nets,
+the same defect that sign-off's ``parasitics`` check had found. On the same data, with
+the check's verdict set aside, the figures moved as follows (func, worst over the four
+partitions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, S21 and T26
+     - Level by level
+     - Joined
+   * - Flat setup, slow (ns)
+     - +0.113
+     - +0.113
+   * - Flat hold, slow and fast (ns)
+     - +0.184, +0.086
+     - +0.281, +0.086
+   * - Tap arrival, slow and fast (ns)
+     - 0.645, 0.267
+     - 0.714, 0.307
+   * - Insertion, flat, slow and fast (ns)
+     - 2.665, 1.175
+     - 2.775, 1.234
+   * - Skew over all flip-flops, slow and fast (ns)
+     - 0.457, 0.196
+     - 0.451, 0.235
+   * - Merge, partition to top: setup, hold slow, hold fast (ns)
+     - +6.723, +0.184, +0.122
+     - +5.348, +0.764, +0.315
+   * - Deal, top to partition: setup, hold slow, hold fast (ns)
+     - +5.409, +1.219, +0.366
+     - +5.295, +1.139, +0.315
+
+The tap buffer now drives the partition's 134 fF clock net, so every partition register
+arrives about 0.11 ns later at the slow corner and the top's registers do not move.
+Outputs of the partitions lose setup and gain hold. The largest change is at the merge:
+``u_part1/output2202`` (``sg13g2_buf_1``) drives 0.212 pF of wire and pins where the
+partition's constraints put 25 fF on every output, so its delay grows from 0.272 to
+1.184 ns and the slew at the top's register reaches 1.35 ns. The merge keeps 5.3 ns of
+setup, and the top's sign-off, which reads the partition's Liberty view at the real load,
+passed on it. The partition's output load budget is listed as open at the end of this
+page.
+Not run on the joined SPEF: transition (383 pins inside the partitions above 1.0 ns at
+the slow corner, against 192 level by level), and a net that runs from one partition
+through the top into another, which this design does not have.
+
+Clean run (S22 and T27)
+-----------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran on an empty build folder of a
+fresh clone of ac29e43 and ended with status 0 after 12,425 s. The partition's layout
+took 8,824 s. Global placement, the tree and global routing were as in S21, and the
+detailed router behaved the same way. Its first pass took 1 h 47 min in all, of which
+51 min went to one tile in the pass after the flow's antenna repair, with the router's
+memory at 9.7 GB. S21 had spent the same 51 min at the same point, so the stall follows
+the layout and is not noise. The ECO's own extraction then read the same three tie nets
+in pieces, and its rerouting round fixed them::
+
+   split_nets: 3 nets in pieces: spare_10_tie spare_02_tie spare_13_tie
+   ECO: nets in pieces routed again: 3 listed, 3 held
+   split_nets: 0 nets in pieces
+
+The round took 5 min. Sign-off of the partition then passed at both grades, and its
+``parasitics`` check found every net whole::
+
+   parasitics slow_1p08V_125C 0 of 17990 loaded nets have no or partial parasitics
+   SIGNOFF PASS ssc_part_100mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ssc_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top (T27) was laid out on S22's views in 719 s, and its sign-off passed at both
+grades::
+
+   SIGNOFF PASS ssc_top_100mhz: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS ssc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every own check passed: both clock reports, flat timing at both periods, IR drop and
+grid current, the TopMetal2 rule, the stricter antenna deck, the spare check, the shift
+through all ten chains, the four-state check and the views. ``signoff run --release`` on
+the run's data then printed ``SIGNOFF PASS`` for all four configurations, with 30 passed
+for each partition configuration and 31 for each top configuration::
+
+   SIGNOFF PASS ssc_part_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ssc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ssc_top_100mhz: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ssc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's worst path is the same as in T22 and T26, from
+``u_input_stage.beat_data[17]`` to ``u_bearing_map.step_q[15]``, and came out at
++0.244 ns, between T22's +0.278 ns and T26's +0.113 ns. The top's layout was placed
+again on new partition views, so this path moves from run to run.
+
+The clean run's flat check still read each level's SPEF with its instance path, and
+gave +0.244 ns of setup, +0.158 ns and +0.086 ns of hold, 2.670 and 1.175 ns of
+insertion and 0.449 and 0.190 ns of skew. The flat timing check with joined parasitics
+(94dd612) and ``make views`` were run again on the same databases and extraction in a
+clone of that commit, with their output in folders of their own. The check passed at
+both periods, and its new bad case (the partition's SPEF without its ``clk`` net) failed
+as it should, naming the four clock legs. Its figures are those of the table below and
+of the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S18, T22 at 10 ns
+     - S22, T27 at 10 ns
+     - S22, T27 at 11.76 ns
+   * - Partition setup, hold (ns)
+     - +0.235, +0.081
+     - +0.278, +0.085
+     - +1.523, +0.085
+   * - Top setup, hold (ns)
+     - +0.278, +0.140
+     - +0.244, +0.136
+     - +2.004, +0.136
+   * - Flat setup in ``func`` and ``bist`` (ns)
+     - +0.278
+     - +0.244
+     - +2.004
+   * - Flat setup in ``shift`` (ns)
+     - +40.278
+     - +40.244
+     - +40.244
+   * - Flat hold, slow and fast (ns), joined parasitics for S22 and T27
+     - +0.228, +0.081
+     - +0.278, +0.086
+     - the same
+   * - Skew, flat, slow and fast (ns), joined parasitics for S22 and T27
+     - 0.282, 0.129
+     - 0.443, 0.229
+     - same layout
+   * - Skew inside the partition, slow and fast (ns)
+     - 0.282, 0.129
+     - 0.445, 0.186
+     - same layout
+   * - Insertion, flat, slow and fast (ns), joined parasitics for S22 and T27
+     - 2.526, 1.110
+     - 2.780, 1.233
+     - same layout
+   * - SRAM advance against the mean, slow (ns)
+     - 0.693 to 0.761
+     - 0.748 to 0.818
+     - same layout
+   * - Partition cells, cell area (um²)
+     - 17,862, 316,112
+     - 18,324, 321,878, of which 432 and 5,138 spares
+     - same layout
+   * - Partition without spares
+     - 17,862, 316,112
+     - 17,892, 316,740
+     - same layout
+   * - Top cells, cell area (um²)
+     - 5,487, 96,662
+     - 5,601, 98,415, of which 126 and 1,499 spares
+     - same layout
+   * - Top without spares
+     - 5,487, 96,662
+     - 5,475, 96,916
+     - same layout
+   * - Partition utilization, synthesized and placed
+     - 51.0%, 56.1%
+     - 51.0% (no spares), 57.2% (with spares)
+     - same layout
+   * - Hold buffers, partition and top
+     - 2.0%, 2.4%
+     - 1.9%, 2.5%
+     - same layout
+   * - Workload power, partition and block (mW)
+     - 46.371, 194.023
+     - 46.603, 195.091
+     - 39.630, 165.901
+   * - IR drop summed, VDD and VSS
+     - 0.17%, 0.19%
+     - 0.19%, 0.18%
+     -
+
+S18 and T22's flat figures were read level by level, so their hold, skew and insertion
+rows are not the same measurement as S22 and T27's. On S22 and T27 the join moved flat
+hold at the slow corner from +0.158 to +0.278 ns, insertion from 2.670 to 2.780 ns and
+the fast corner's skew from 0.190 to 0.229 ns.
+
+The spares cost the partition 1.60% of its cell area and 6.2 points of placed
+utilization above the synthesized figure, against 5.1 in S18. Both levels' timing,
+hold buffers, power and IR drop stayed within a few percent of release 2.0's. The
+partition's skew grew from 0.282 to 0.445 ns, within its 0.55 ns share.
+
+Open after the clean run:
+
+* The partition's constraints put 25 fF on every output, and the top's wires load the
+  merge outputs with up to 0.21 pF, so the partition's output buffers were sized for a
+  tenth of their load. The top's sign-off times them at their real load and keeps more
+  than 5 ns of setup there.
+* Detailed routing of the partition takes 1 h 47 min, 51 min of it on one tile that the
+  log does not name.
+* The metal-only fix itself (R43) was not tried. It comes with the first functional
+  change.
+* With the kit's cell release 0.1.4 the block keeps +0.008 ns at 10 ns and the
+  partition +0.229 ns (runs/views_reports.rst).

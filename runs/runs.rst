@@ -561,3 +561,23 @@ modes and corners.
      - 0
      - 98,700
      - bc87921
+   * - S22
+     - ssc_part
+     - clean make signoff of release 2.1 at ac29e43: the ECO's extraction found the same three tie nets in pieces and routed them again, the next found none; sign-off passes at 10 ns and 11.76 ns, skew 0.445 ns; routing 1 h 47 min
+     - +0.278
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 321,878
+     - ac29e43
+   * - T27
+     - ssc_top
+     - the same clean run, top on S22's views; sign-off passes at 10 ns and 11.76 ns, and ``signoff run --release`` in all four configurations; release 2.1
+     - +0.244
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 98,415
+     - ac29e43

@@ -4,8 +4,64 @@ Hand-off reports
 
 ``make views`` writes the flat timing reports of the assembled block, the tap arrivals,
 the partition crossings and the library margin to build/views/reports/. This page keeps
-excerpts from two runs: the views of release 2.1, made on the data of the clean run S18
-and T22, and release 1.0's views of T13. The reports themselves are not kept here.
+excerpts from three runs: release 2.1's views on the clean run S22 and T27, release
+2.0's on S18 and T22, and release 1.0's views of T13. The reports themselves are not
+kept here.
+
+Clean run S22 and T27
+=====================
+
+``make views`` at ac29e43 passed in 358 s inside the clean run. The flat views then
+learned to read one SPEF of the whole block, joined at the partition pins (runs/release_2_1.rst,
+Flat timing with joined parasitics), so ``make views`` was run again at 94dd612 in a
+clone of that commit on the clean run's databases and extraction, into a folder of its
+own. It passed in 437 s, with the parasitics of every session whole::
+
+   PASS func slow parasitics: every driver with a load is annotated in full (2001 unannotated drivers have no load)
+   VIEWS LIBERTY PASS in 42 s
+   VIEWS REPORTS PASS in 125 s
+   VIEWS MARGIN PASS in 72 s
+
+The excerpts below and the figures in doc/integration.rst come from that second run.
+The 2,001 drivers without parasitics have no load: the open outputs of the spare cells,
+the tree's dummy loads, the spare tie-high outputs, the last buffers of three clock delay
+chains and the partitions' output buffers on ports that the top leaves open.
+
+Tap arrivals of the H-tree (``tap_report.txt``), late arrivals in ns from the ``clk``
+pin, ``func`` mode::
+
+   slow corner
+   tap spread 0 ps (earliest 0.726, latest 0.726)
+   top flip-flops      887    2.419     2.539   2.480  -
+   u_part0 flip-flops  2207   2.337     2.780   2.501  2.054
+   u_part0 SRAMs       4      1.683     1.753   1.728  1.027
+   all flip-flops      9715   2.337     2.780   2.499  -
+
+Crossings with the least slack over the four partitions (``crossings_summary.txt``)::
+
+   mode   interface  crossing                corner  check  worst slack  at
+   func   deal       top -> partition        fast    hold   0.311        top -> u_part3
+   func   merge      partition -> top        fast    hold   0.312        u_part3 -> top
+   func   xv         partition -> partition  slow    setup  4.327        u_part3 -> u_part2
+   func   merge      partition -> top        slow    setup  5.343        u_part1 -> top
+
+Library margin (``library_margin.txt``)::
+
+   level           mode  grade   period  worst slack  negative endpoints
+   ssc_part alone  func  100mhz  10.00   0.229        0
+   ssc_part alone  func  85mhz   11.76   1.496        0
+   ssc_top flat    func  100mhz  10.00   0.008        0
+   ssc_top flat    func  85mhz   11.76   1.768        0
+
+``bist`` gives the same figures. The block's worst path with 0.1.4 is the one that
+sign-off reads as the top's worst, from ``u_input_stage.beat_data[17]`` to
+``u_bearing_map.step_q[15]``, and it keeps 8 ps at 10 ns. The partition's is the SRAM
+read from ``u_bank2`` into ``u_hist_ctrl.captured_words[152]``. The cause of the loss
+is below (What makes 0.1.4 slower).
+
+Not checked in this run: the SDC views were written and read back as before, and the
+block's Liberty views were checked against the netlist's ports and arcs, not compared
+arc by arc with release 2.0's.
 
 Clean run S18 and T22
 =====================
@@ -163,6 +219,35 @@ edge table). They counted the negative endpoints after ``find_timing_paths``, an
 count runs a search of its own, which frees the path ends that ``find_timing_paths``
 returned. The session now counts first and takes the worst path's names at once, and
 eight runs in a row then passed.
+
+What makes 0.1.4 slower
+-----------------------
+
+On S21 and T26 the block's margin at 10 ns came out negative, -0.123 ns on the same
+path from ``u_input_stage.beat_data[17]`` to ``u_bearing_map.step_q[15]``, where
+sign-off reads +0.113 ns. The two cell files were compared group by group, and the path
+was timed through the same pins with each. No delay table on the path differs. Release
+0.1.4 widens every input pin's ``rise_capacitance_range`` and
+``fall_capacitance_range`` to about 10% either side of the nominal value, where 0.1.3
+gives both bounds equal, and OpenSTA takes the upper bound on late paths and the lower
+one on early paths. So each stage of the late path drives a slightly larger load. For
+``sg13g2_nand2_1`` the whole difference between the two files is four lines of this
+kind::
+
+   <       rise_capacitance_range (0.00288191, 0.00288191);
+   >       rise_capacitance_range (0.00251623, 0.00323939);
+
+Along the path the load of a stage grows by a median of 3.2% and its delay by 2.5%.
+The data path takes 0.215 ns more, 0.177 ns of it at the ``nand2_1``, ``nand3_1``,
+``nor2_1`` and ``o21ai_1`` stages that make up 24 of its 30 stages, and the clocks
+0.019 ns net of the larger common path credit. With the ranges of 0.1.4 collapsed to
+the nominal capacitance, both levels' slacks came back exactly to the 0.1.3 figures.
+The partition's 0.049 ns lies in its clock tree alone. Of the 47 cell types in the
+design, 45 differ in these ranges, six have delay tables that move by at most 0.2%, and
+none has a new setup or hold table.
+
+A move to 0.1.4 therefore costs about 2.5% on every long path of small gates, and the
+block's worst path, with 30 such stages, would need larger cells to get it back.
 
 Not checked: the margin covers setup at the slow corner only, neither hold nor the typical
 and fast corners. The 85 MHz figures are read on the 100 MHz sign-off's netlists and
