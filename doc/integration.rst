@@ -6,12 +6,13 @@ Mousebird-SSC is delivered as one hard block, ``ssc_top``, with its four partiti
 ``ssc_part`` and their 16 SRAMs inside. It is built in IHP SG13G2 on all seven metal
 layers, Metal1 to TopMetal2, and runs on one clock, ``clk``, at 10.0 ns in the 100 MHz
 grade or at 11.76 ns in the 85 MHz bin, on the same layout. The figures here come from
-the clean sign-off run of release 2.0, T22 (top) on S18 (partition), unless a row names
-an earlier run. Release 2.0 is a drop-in for release 1.2: ports, pins, pin order, outline
-and the clock and supply pins are unchanged, while every cell, wire and timing figure is
-new, so integration must take every view again (Views). Main holds the work towards
-release 2.1, which adds spare cells at both levels (specification, Spare cells) and is
-not signed off yet. Until it is, release 2.0 at commit 4e25d01 is the block to integrate.
+the clean sign-off run of release 2.1, T27 (top) on S22 (partition), unless a row names
+another run. The flat figures come from the flat timing check and the views with joined
+parasitics, run again at commit 94dd612 on that run's databases and extraction. Release
+2.1 is a drop-in for release 2.0: ports, pins, pin order, outline and the clock and
+supply pins are unchanged. It adds spare cells at both levels for metal-only fixes
+(specification, Spare cells), and every cell, wire and timing figure is new, so
+integration must take every view again (Views).
 
 Outline and abutment
 ====================
@@ -88,19 +89,19 @@ west and the east edge, and that is where the chip grid must join it, since noth
 pass over the block. Inside, the stripes meet each partition's TopMetal1 stripes and the
 spine's TopMetal1 straps through vias.
 
-Sign-off's power run gives 163 mW for the whole block at the typical corner in the
-bench workload (T13, with each partition at its S7 figure of 39 mW), about 136 mA per
-rail at 1.2 V.
+Sign-off's power run gives 195.1 mW for the whole block at the typical corner in the
+bench workload at 100 MHz (T27, with each partition at its S22 figure of 46.6 mW), about
+163 mA per rail at 1.2 V, and 165.9 mW at 85 MHz.
 
-The static drop is limited to 3% per rail. The block's own grid takes 0.13% of it on
-VDD (0.05% in the top and 0.08% in a partition) and 0.12% on VSS (0.06% and 0.06%).
-The analysis holds every supply pin at the ideal voltage, and the pins are the whole
-stripes, so the drop along a stripe from its ends is not in these figures. A stripe is
-about 11.3 ohm from end to end (0.0145 ohm per square over 3,751.68 by 4.8 um). If the
-136 mA is shared evenly over the 73 stripes of a rail and each stripe is fed from both
-ends, the middle of the die sees about 2.6 mV (0.22%) more. That is an estimate, not an
-analysis. A chip that holds the whole path from its supply to the cells to 3% then has
-about 2.6% left for its own grid on each rail.
+The static drop is limited to 3% per rail. The block's own grid takes 0.19% of it on
+VDD (0.08% in the top and 0.11% in a partition) and 0.18% on VSS (0.07% and 0.11%) at
+100 MHz. The analysis holds every supply pin at the ideal voltage, and the pins are the
+whole stripes, so the drop along a stripe from its ends is not in these figures. A
+stripe is about 11.3 ohm from end to end (0.0145 ohm per square over 3,751.68 by
+4.8 um). If the 163 mA is shared evenly over the 73 stripes of a rail and each stripe is
+fed from both ends, the middle of the die sees about 3.1 mV (0.26%) more. That is an
+estimate, not an analysis. A chip that holds the whole path from its supply to the cells
+to 3% then has about 2.5% left for its own grid on each rail.
 
 Clock
 =====
@@ -109,27 +110,27 @@ Clock
 and the chip must reach it on TopMetal1. The block's constraints put no source latency
 on ``clk``. They time the block from its pin and count the port delays from the mean
 clock arrival at the block's registers. The chip's tree should therefore clock the
-neighbours' registers when the block's registers see ``clk``. Flat timing of T22 gives
-the figures below over all 9,612 flip-flops. The partition's registers arrive 1.686 ns
-after its own ``clk`` pin on average at the slow corner (measured on S18 when its views
-were written).
+neighbours' registers when the block's registers see ``clk``. Flat timing of T27 on S22,
+with joined parasitics, gives the figures below over all 9,715 flip-flops. The
+partition's registers arrive 1.700 ns after its own ``clk`` pin on average at the slow
+corner (measured on S22 when its views were written).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Figure, T22 flat
+   * - Figure, T27 flat
      - Slow
      - Fast
    * - Arrival at the four partition taps
-     - 0.661 ns
-     - 0.274 ns
+     - 0.726 ns
+     - 0.312 ns
    * - Insertion, ``clk`` pin to the latest flip-flop
-     - 2.526 ns
-     - 1.110 ns
+     - 2.780 ns
+     - 1.233 ns
    * - Spread over all flip-flops
-     - 0.282 ns
-     - 0.129 ns
+     - 0.443 ns
+     - 0.229 ns
 
 The specification allows at most 5.1 ns of insertion and 0.8 ns of spread. The tree
 inside is a scripted H-tree in the spine with one tap per partition, drawn on TopMetal1
@@ -272,8 +273,8 @@ both levels, and lists each file with its size in ``MANIFEST.txt``.
      - 1.32 V, -40 C
      - hold. The SRAM's view is the kit's only fast one, at -55 C.
 
-Release 2.0 rebuilt both levels from synthesis, so integration must take again every
-file above: both GDS files and the assembled one, both LEFs (pins and outline unchanged,
+Release 2.1 placed and routed both levels again from global placement on, to put in the
+spare cells, so integration must take again every file above: both GDS files and the assembled one, both LEFs (pins and outline unchanged,
 obstructions new), the Liberty views of both levels at all three corners, both netlists,
 the SPEF of both levels and the SDC. The SDC views come in one set for each grade,
 ``sdc/100mhz/`` at 10.0 ns in ``func`` and ``bist`` and ``sdc/85mhz/`` at 11.76 ns, the
@@ -287,10 +288,12 @@ of the pin. Flat timing that reads each level's SPEF with its instance path inst
 (``read_spef -path``) leaves these nets with no wire at all in OpenSTA, the partitions'
 clock feeds included.
 
-The kit's own later cell release, 0.1.4, reads some paths slower.
+The kit's own later cell release, 0.1.4, reads long paths of small gates about 2.5%
+slower, since it widens every input pin's capacitance range by about 10% either side.
 ``reports/library_margin.txt`` gives the worst setup slack of each level with it at the
-slow corner, in ``func`` and ``bist`` at both periods. It is a figure for planning a move to that release, not a
-check, and a negative one does not fail ``make views``. On T22's data:
+slow corner, in ``func`` and ``bist`` at both periods. It is a figure for planning a
+move to that release, not a check, and a negative one does not fail ``make views``. On
+the clean run's data (S22, T27):
 
 .. list-table::
    :header-rows: 1
@@ -302,18 +305,20 @@ check, and a negative one does not fail ``make views``. On T22's data:
      - 11.76 ns, sign-off
      - 11.76 ns, 0.1.4
    * - ``ssc_part`` alone
-     - +0.235 ns
-     - +0.186 ns
-     - +1.694 ns
-     - +1.681 ns
-   * - ``ssc_top`` flat
      - +0.278 ns
-     - +0.045 ns
-     - +2.038 ns
-     - +1.805 ns
+     - +0.229 ns
+     - +1.523 ns
+     - +1.496 ns
+   * - ``ssc_top`` flat
+     - +0.244 ns
+     - +0.008 ns
+     - +2.004 ns
+     - +1.768 ns
 
 The block's worst path is the top's own, from ``u_input_stage`` to ``u_bearing_map``,
-whose small cells are slower in 0.1.4 (run records, Hand-off reports).
+about 30 stages of small gates, and keeps only 8 ps with 0.1.4 (run records, Hand-off
+reports). On S21 and T26, where the same path had +0.113 ns in sign-off, it was
+-0.123 ns.
 
 The Liberty views give one delay per arc, taken from the late paths, so they overstate
 the earliest outputs. In T9 a merge output left a partition 0.55 ns before its view's
@@ -360,11 +365,10 @@ own mean register clock arrival. The grade files set them (specification, Speed 
      - 6.5 ns
 
 Inside is the period less the setup uncertainty of 0.35 ns and the budget. In shift the
-period is 50 ns. Flat timing of T22 at 10 ns gives these worst slacks per interface over
-all four partitions (``build/views/reports/crossings_summary.txt`` of T22's views, which
-were timed with the kit's cell release 0.1.4). On sign-off's release 0.1.3, which the
-views now read, the same crossings come out between 0.006 ns lower and 0.086 ns higher
-(run records, Hand-off reports):
+period is 50 ns. Flat timing of T27 on S22 at 10 ns, with joined parasitics, gives these
+worst slacks per interface over all four partitions
+(``build/views/reports/crossings_summary.txt`` of the views made at 94dd612 on the clean
+run's data):
 
 .. list-table::
    :header-rows: 1
@@ -377,62 +381,67 @@ views now read, the same crossings come out between 0.006 ns lower and 0.086 ns 
      - Hold, fast (ns)
    * - deal, top to partition
      - func
-     - +5.548
-     - +1.210
-     - +0.374
+     - +5.304
+     - +1.141
+     - +0.311
    * - ``dl_ready``, partition to top
      - func
-     - +5.518
-     - +2.034
-     - +0.714
+     - +5.062
+     - +2.413
+     - +0.869
    * - ``xv_``, partition to partition
      - func
-     - +4.877
-     - +1.787
-     - +0.625
+     - +4.327
+     - +2.268
+     - +0.819
    * - ``xa_``, partition to partition
      - func
-     - +4.953
-     - +2.202
-     - +0.819
+     - +4.668
+     - +2.491
+     - +0.939
    * - ``xa_in`` from the seam registers
      - func
-     - +6.462
-     - +1.712
-     - +0.559
+     - +6.333
+     - +1.671
+     - +0.536
    * - merge, partition to top
      - func
-     - +6.486
-     - +0.211
-     - +0.094
+     - +5.343
+     - +0.752
+     - +0.312
    * - BIST command, top to partition
      - bist
-     - +5.460
-     - +1.361
-     - +0.408
+     - +5.765
+     - +1.607
+     - +0.474
    * - ``bist_fail``, partition to top
      - bist
-     - +5.276
-     - +1.926
-     - +0.636
+     - +4.773
+     - +2.430
+     - +0.850
    * - ``scan_in``, top to partition
      - shift
-     - +41.907
-     - +1.105
-     - +0.370
+     - +41.691
+     - +1.224
+     - +0.422
    * - ``scan_out``, partition to top
      - shift
-     - +41.342
-     - +1.202
-     - +0.407
+     - +41.162
+     - +1.072
+     - +0.367
    * - ``rst_n``, top to partition
      - func
-     - +5.485
-     - +1.979
-     - +0.693
+     - +6.101
+     - +1.386
+     - +0.461
 
-The merge keeps the least hold slack of any crossing, as in every release. The table
-that follows is release 1.0's, from T13 on S7 at 11.76 ns, and is kept for comparison.
+Since the joined parasitics put the top's wires on the partitions' outputs, the outputs
+show less setup and more hold slack than the figures of earlier releases, which were
+read level by level. The merge outputs lose most, because
+their buffers were sized for the 25 fF of the partition's constraints and drive up to
+0.21 pF. The deal inputs now keep the least hold slack at the fast corner.
+
+The table that follows is release 1.0's, from T13 on S7 at 11.76 ns, and is kept for comparison.
 
 The slacks below are from flat timing of the clean run, T13 on S7 (the view set's
 crossing report). Both final netlists were linked and
@@ -664,18 +673,22 @@ reset path among the worst in shift, whose setup slack is 38.930 ns at the slow 
 Not checked
 ===========
 
-* The block is not signed off. The top's own logic fills 30% of the spine's placeable
-  block against the 58% target, because every layout at 58% overflowed global routing at the
-  block's south edge, where the pin wires arrive.
+* The top's utilization target stays open in ``signoff/pending``. The top's own logic
+  fills 30% of the spine's placeable block against the 58% target, because every layout
+  at 58% overflowed global routing at the block's south edge, where the pin wires arrive.
 * The top's antenna check does not cover wires that end on a partition's gates, because
   the partition's abstract has no antenna figures. A diode stands beside every such pin
   instead, and the kit's stricter antenna deck marks no gate in the assembled GDS of
-  T16.
+  T27.
 * DRC inside the partitions is judged at the partition's own sign-off, since they are
   black boxes at the top. The abutment with the two neighbours has not been checked,
   because no layout of them is in the repository.
 * Flat timing was run at the slow and the fast corner only. The typical views come from
-  the same data and were not judged.
+  the same data and were not judged. Flat timing judges no transition. With the joined
+  parasitics the merge outputs' buffers, sized for the partition's 25 fF, drive up to
+  0.21 pF, and the slew at the top's merge registers reaches about 1.35 ns (S21 and T26).
+  The top's sign-off reads them through the partition's Liberty view and passed its slew
+  check.
 * The drop along the TopMetal2 stripes from their ends was not analysed, because
   sign-off holds the whole of every supply pin at the supply. Power gives an estimate.
 * Neither crosstalk nor dynamic IR drop was analysed. Timing uses 5% OCV derates, and

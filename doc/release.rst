@@ -15,8 +15,11 @@ folder, by ``make signoff``. Files that a release names and that main no longer 
    * - Release
      - Commit to check out
      - Clean run, at commit
+   * - 2.1
+     - ac29e43 (later commits change documents, records and the flat timing check)
+     - S22 and T27, at ac29e43
    * - 2.0
-     - 4e25d01 (main after 1b9d665 holds the work towards 2.1)
+     - 4e25d01
      - S18 and T22, at 4e25d01
    * - 1.2
      - 8999c23
@@ -32,37 +35,149 @@ Since 1.2 the RTL and bench on main hold release 1.2's function: ``eco/gain/rtl.
 and ``eco/gain/tests.patch`` were applied to ``rtl/`` and ``tb/`` byte for byte, and the
 ECO's script and configurations left main.
 
-Release 2.1, in progress
-========================
+Release 2.1
+===========
 
-Release 2.1 adds spare cells at both levels for metal-only fixes after the base layers
-are fixed (specification, Spare cells), and makes the hand-off views on the cell
-libraries that sign-off reads. Its plan was reviewed (R43 to R49 in
-doc/design_review.rst). Synthesis, the RTL, the outline, the partition frame, pins and
-pin order, macro placement, H-tree and SRAM advance are release 2.0's.
+Release 2.1 adds spare cells at both levels, so that a late fix can be made in metal only
+once the base layers are fixed (specification, Spare cells), and makes the hand-off views
+on the cell libraries that sign-off reads. Release 2.1 is commit ac29e43. The clean
+``make signoff`` run on an empty build folder of a fresh clone of that commit (S22 for
+the partition, T27 for the top, recorded in runs/release_2_1.rst) gave the layouts, the
+figures in the README and the hand-off views. It ended with status 0 after 12,425 s. No
+tag was set. The plan was reviewed before the layout (R43 to R49 in
+doc/design_review.rst).
 
-It is not signed off. The clean run S21 and T26 at bc87921 failed the partition's
-``parasitics`` check at both grades, on three spare tie nets that extraction read in two
-pieces while LVS found them whole, and the partition's clock report missed on the same
-nets (runs/release_2_1.rst). The ECO stage now finds such nets in its own extraction and
-routes them again (b796802). S21's partition with the three nets routed so passed
-sign-off at 10 ns on its own (30 passed), as a trial. What remains is a new clean ``make signoff`` with all four
-configurations passing, ``signoff run --release`` on its data, and the figures of the
-README, the integration notes and runs/views_reports.rst taken from that run.
+The commits after ac29e43 change documents, records, runs/signoff.csv, the layout
+pictures and the project's flat timing. The flat timing check and the flat views now
+read one SPEF of the whole block, in which each net across a partition pin is joined
+from both levels' extraction (commits 174a066 to 94dd612). Before, OpenSTA timed those
+502 nets, the partitions' clock feeds among them, without any wire. At 94dd612 the flat
+timing check at both periods and ``make views`` were run again on the clean run's
+databases and extraction, and passed. The README's flat figures and the views'
+reports come from that run. Sign-off does not read the flat timing, so its verdicts
+stand as they are.
 
-Changes from 2.0 so far
------------------------
+Spare cells
+-----------
 
-* Spares after global placement by ``flow/common/spare_cells.tcl`` at both levels, FIRM,
-  the gates and ties ``dont_touch``, the flops clocked, reset and stitched into the chains;
-  ``make spare-check`` on both final databases, and the spare count and distance in the
-  CI floorplan check.
-* The ECO sizes up every driver within 5% of its capacitance limit from the timer's full
-  list (R44), puts the command units back before it writes its SDC, and routes again the
-  nets that extraction reads in pieces.
-* The block's Liberty views and the flat reports read sign-off's cell libraries.
-  ``reports/library_margin.txt`` gives each level's worst setup at both grades with the
-  kit's release 0.1.4, and ``make views`` writes the SDC views of both grades.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Area and share of cell area
+     - Farthest logic cell from a cluster
+   * - ``ssc_part``
+     - 24
+     - 432
+     - 5,138 um², 1.60% of 321,878 um²
+     - 153.7 um (170 um allowed)
+   * - ``ssc_top``
+     - 7
+     - 126
+     - 1,499 um², 1.52% of 98,415 um²
+     - 214.0 um (250 um allowed)
+
+Each cluster is one block of three rows with a tie low, a scan flop with reset, two each
+of NAND2, NOR2 and inverter, a buffer, MUX2, XOR2, XNOR2, AOI21, OAI21, AOI22, a tie high
+and two diodes. ``flow/common/spare_cells.tcl`` places the clusters after global
+placement at the centres of the placed logic (found by query, not typed), fixes them and
+holds the gates, ties and tie nets ``dont_touch``. The spare flops are clocked from the
+clock port's net, reset from the main reset net and stitched into the scan chains like
+every other flop, so the chains grew to 1,103 and 1,104 flops in the partition and 443
+and 444 at the top. No timing exception was added for them. ``make spare-check`` counts
+the spares by kind and cluster on both final databases, measures the largest distance
+and finds every input tied and every output open. The cells are named
+``spare_NN_KIND_I`` and the ties ``spare_NN_tielo``, so that an ECO finds them by name.
+
+Changes from 2.0
+----------------
+
+* Spares at both levels, as above. Without them the partition has 17,892 cells and
+  316,740 um² of cell area, and the top 5,475 cells and 96,916 um².
+* The ECO stage sizes up every driver within 5% of its capacitance limit from the timer's
+  full list (R44) and puts the command units back before it writes its SDC. It also
+  extracts the routed block, finds the nets that extraction reads in pieces and routes
+  them again, up to three rounds. In S22 the first round found three spare tie nets and
+  the second none.
+* The block's Liberty views and the flat reports read the same cell libraries as
+  sign-off (the flow platform's copies, release 0.1.3). ``reports/library_margin.txt``
+  gives each level's worst setup at both grades with the kit's release 0.1.4, and
+  ``make views`` writes the SDC views of both grades (``sdc/100mhz``, ``sdc/85mhz``).
+* Flat timing joins the nets across the partition pins (after ac29e43, see above).
+
+What did not change: synthesis and the function, the ports, pins and pin order, the
+outline of the block and of the partition, the partition frame, the macro placement,
+the floorplan, grid and H-tree scripts, the SRAM advance, the corners, the uncertainties
+and derates and the port delays. 2.1 is a drop-in for 2.0 at the block's boundary. Both
+levels were placed and routed again from global placement on, so integration must take
+every view again: both GDS files and the assembled one, both LEFs (pins and outline
+unchanged, obstructions new), the Liberty views of both levels at all three corners,
+both netlists, the SPEF of both levels and the SDC views of both grades
+(doc/integration.rst).
+
+Verdicts
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` gave ``SIGNOFF PASS`` in all four configurations.
+``signoff run --release`` then ran on the clean run's data, each into a folder of its own.
+The counts are those that each run printed. In the clean run the ``record`` item writes
+runs/signoff.csv and is not counted, while the release run compares against it and
+counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``signoff run`` in ``make signoff``
+     - ``signoff run --release``
+   * - ``ssc_part_100mhz``
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``ssc_top_100mhz``
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
+   * - ``ssc_part`` (85 MHz)
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``ssc_top`` (85 MHz)
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
+
+Every one of the project's own checks in the same run passed: both clock reports (the
+partition's skew 0.445 ns at the slow corner against its 0.55 ns share), flat timing at
+both periods, IR drop and grid current, the TopMetal2 rule, the stricter antenna deck,
+the spare check, the shift through all ten chains, the four-state check and the views.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Where
+   * - The top's own logic against 58% utilization
+     - 30% of its placeable block, 11.1% of the area that the outline leaves to the top
+     - signoff/pending ``top_utilization``, runs/closure.rst (T12)
+   * - The SRAM's own cycle time at 10 ns
+     - no figure in its views
+     - review R42
+   * - The metal-only fix script and its ``[frozen]`` configuration
+     - planned in the specification, made with the first functional change
+     - review R43
+   * - The partition's output load budget
+     - 25 fF in its constraints, up to 0.21 pF of top wire on the merge outputs
+     - runs/release_2_1.rst
+   * - The kit's later cell views (revision 0.1.4)
+     - block +0.008 ns and partition +0.229 ns at 10 ns with them, against
+       +0.244 and +0.278 ns in sign-off
+     - runs/views_reports.rst
+   * - Detailed routing time of the partition
+     - 1 h 47 min, one tile alone 51 min
+     - runs/release_2_1.rst
 
 Release 2.0
 ===========
@@ -76,7 +191,7 @@ an empty build folder of a fresh clone of that commit (S18 for the partition, T2
 top, recorded in runs/release_2_0.rst) gave the layouts, the figures in the README and the
 hand-off views that it writes to build/views/. The commits after it up to 1b9d665 change
 documents, records, runs/signoff.csv, the layout pictures and signoff/pending only, and
-the later ones are the work towards 2.1. No tag was set.
+the later ones are the work towards 2.1. No tag was set. Release 2.1 replaces it.
 An earlier clean run of the grade, S15 and T21 at f9d23e6, passed all four sign-off
 configurations but missed the partition's skew share (0.586 ns against 0.55 ns); it is
 not the release.
