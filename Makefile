@@ -23,9 +23,14 @@ all: part-place top-place
 vectors:
 	python3 model/gen_vectors.py
 
+# the table size check must fail on a copy of the partition with a larger table
 model-test:
 	python3 tests/test_model.py
-	python3 model/occupancy.py --entries 4
+	python3 model/occupancy.py --rtl rtl/ssc_part.sv
+	mkdir -p build/model
+	sed -E 's/(INFLIGHT_ENTRIES[[:space:]]*=[[:space:]]*)[0-9]+/\15/' rtl/ssc_part.sv > build/model/ssc_part_entries_5.sv
+	! python3 model/occupancy.py --rtl build/model/ssc_part_entries_5.sv > build/model/occupancy_bad_input.log 2>&1
+	grep -q '^FAIL: INFLIGHT_ENTRIES is 5' build/model/occupancy_bad_input.log
 
 # own Verilator run of the bench, outside sign-off
 bench:

@@ -2,6 +2,8 @@
 """Peak in-flight table occupancy of one partition over every input pattern."""
 
 import argparse
+import pathlib
+import re
 import sys
 import time
 from collections import deque
@@ -11,6 +13,7 @@ READ_EDGE = 4
 ENTRY_EDGE = 7
 WRITE_EDGE = 8
 AGE_LIMIT = 64
+ACCEPTED_SIZES = range(4, 9)
 
 IDLE = "-"
 OTHER_HEADER = "C"
@@ -145,10 +148,21 @@ def describe(label, pattern, no_reuse=False):
     return len(shown), max(waits, default=0)
 
 
+def rtl_default(path):
+    """The default of INFLIGHT_ENTRIES in the partition's RTL."""
+    found = re.findall(r"parameter\s+(?:int\s+)?INFLIGHT_ENTRIES\s*=\s*(\d+)", pathlib.Path(path).read_text())
+    if len(found) != 1:
+        sys.exit("FAIL: %s has %d defaults of INFLIGHT_ENTRIES, not one" % (path, len(found)))
+    return int(found[0])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Peak in-flight table occupancy of one partition.")
     parser.add_argument("--entries", type=int, default=4,
                         help="table size to check against (INFLIGHT_ENTRIES); default 4")
+    parser.add_argument("--rtl", metavar="FILE",
+                        help="take the table size from the default in FILE, which must also be the "
+                             "smallest accepted size that holds the peak")
     parser.add_argument("--no-reuse", action="store_true",
                         help="check the figure for a table that frees a slot one edge after the write")
     args = parser.parse_args()
@@ -171,9 +185,19 @@ def main():
         sys.exit("FAIL: replay of a witness disagrees with the search")
 
     needed = no_reuse if args.no_reuse else peak
-    if needed > args.entries:
-        sys.exit("FAIL: peak occupancy %d exceeds a table of %d entries" % (needed, args.entries))
-    print("PASS: peak occupancy %d fits a table of %d entries" % (needed, args.entries))
+    entries = rtl_default(args.rtl) if args.rtl else args.entries
+    if needed > entries:
+        sys.exit("FAIL: peak occupancy %d exceeds a table of %d entries" % (needed, entries))
+    print("PASS: peak occupancy %d fits a table of %d entries" % (needed, entries))
+
+    # Slots above the smallest size that holds the peak are never written.
+    if args.rtl:
+        smallest = min(size for size in ACCEPTED_SIZES if size >= needed)
+        if entries != smallest:
+            sys.exit("FAIL: INFLIGHT_ENTRIES is %d in %s, but %d is the smallest accepted size (%d to %d) "
+                     "that holds the peak of %d" % (entries, args.rtl, smallest, ACCEPTED_SIZES[0],
+                                                    ACCEPTED_SIZES[-1], needed))
+        print("PASS: INFLIGHT_ENTRIES is %d, the smallest accepted size that holds the peak" % entries)
 
 
 if __name__ == "__main__":
