@@ -145,12 +145,14 @@ Reset, BIST and scan
 edges of ``clk``, and the sweep buffer must restart at a packet boundary with it. The
 block releases it through its own two-flop synchronizer and then clears the history.
 Counting the first rising edge with ``rst_n`` sampled high as edge 1, ``in_ready`` is
-registered high at edge 2,052 and the first beat is accepted at edge 2,053, 24.1 us
-after the release. With ``test_mode = 1`` the synchronizer is bypassed and ``in_ready``
-rises one edge earlier.
+registered high at edge 2,052 and the first beat is accepted at edge 2,053, 20.5 us
+after the release at 10.0 ns (24.1 us at 11.76 ns). With ``test_mode = 1`` the
+synchronizer is bypassed and every event comes two edges earlier (specification, Reset
+and history clear).
 
 In ``func`` and ``bist`` the block's constraints take ``rst_n`` as asynchronous, with a
-bound of 7.06 ns from the pin to the synchronizer and no removal check. In ``shift`` it
+bound of 5.3 ns at 10.0 ns (7.06 ns at 11.76 ns) from the pin to the synchronizer and
+no removal check. In ``shift`` it
 is a clocked input with the 4.7 ns input budget from the mean register arrival, like the
 other test pins, since the tester drives it at the test clock. The chip should time it
 the same way (specification, Reset timing by mode).
@@ -171,13 +173,13 @@ The pins ``scan_en``, ``test_mode`` and ``bist_mode`` set three modes.
      - 0
      - 0
      - 0
-     - 11.76 ns
+     - 10.0 ns (11.76 ns)
      - normal traffic
    * - bist
      - 0
      - 0
      - 1
-     - 11.76 ns
+     - 10.0 ns (11.76 ns)
      - March C- on all 16 SRAMs
    * - shift
      - 1
@@ -190,7 +192,7 @@ The pins ``scan_en``, ``test_mode`` and ``bist_mode`` set three modes.
 been low at one rising edge and at least one rising edge before ``rst_n`` rises again.
 A BIST run starts at the release of ``rst_n`` and needs no other input. ``in_ready`` and
 ``out_valid`` stay low throughout. ``bist_done`` is registered high at edge 20,487,
-240.9 us after the release, together with ``bist_fail``, and both hold until the next
+204.9 us after the release at 10.0 ns (240.9 us at 11.76 ns), together with ``bist_fail``, and both hold until the next
 reset. ``bist_fail`` is valid only while ``bist_done`` is high. The reset that ends the
 run, with ``bist_mode`` back at 0, clears the history as usual.
 
@@ -208,15 +210,15 @@ runs from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses a level boundary.
      - Shift at 50 ns
    * - 0 to 7
      - chains 2k and 2k+1 in ``u_partk``
-     - 1,125
-     - 56.25 us
+     - 1,103 and 1,104
+     - 55.2 us
    * - 8, 9
      - top
-     - 440
-     - 22.0 us
+     - 443 and 444
+     - 22.2 us
 
-A full load therefore takes 1,125 shift cycles. The chain lengths are those of the flow's
-scan reports of T11 and S5.
+A full load therefore takes 1,104 shift cycles. The chain lengths are those of the
+flow's scan reports of S22 and T27, spare flops included.
 
 Views
 =====

@@ -54,7 +54,8 @@ Top ports
    * - ``test_mode``
      - in
      - 1
-     - test mode, bypasses the reset synchronizer
+     - test mode, bypasses the reset synchronizer, static, changed only while ``rst_n``
+       is low
    * - ``scan_in``
      - in
      - 10
@@ -109,7 +110,8 @@ Partition ports
 
 ``ssc_part`` has the parameter ``INFLIGHT_ENTRIES`` (8). The deal, exchange and merge
 signals are registered on both sides of every crossing, and so are the BIST
-commands.
+commands. ``dl_ready``, ``mg_valid`` and ``bist_fail`` fall at the assertion of
+``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +260,15 @@ two slots after the last data beat of the previous sweep, or that beat is filter
 the new gains. The top always keeps this distance, because the configuration packet that
 changes the gains takes a slot of its own between the two sweeps. A bench that drives a
 partition's deal port directly must keep it too.
+
+A partition is specified for the slot streams that the top deals. It captures a slot at
+any edge at which ``dl_ready`` is high, the first such edge included, and no slot may
+come before. Each sweep header is followed by N = 4, 8, 16 or 32 data beats with beat
+indices 0 to N-1 in order, all with one bin and one weight. Idle slots may come
+anywhere. A weight above 0 comes only for a row that the previous sweep wrote since the
+reset. The specification's section In-flight table and bank schedule rests on these rules.
+With them two updates of one cell are at least five slots apart, a write waits at most
+two edges, no stale previous-sweep row is used, and no slot meets the clear.
 
 Neighbour exchange
 ------------------

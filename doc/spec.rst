@@ -664,6 +664,11 @@ register rather than by ``rst_n`` itself, so that no path runs from the reset pi
 bank pins. A new reset during the
 clear starts the count again.
 
+With ``test_mode = 1`` the synchronized reset follows ``rst_n``, so every event from
+edge 3 on comes two edges earlier. ``in_ready`` is registered high at edge 2,050 and the
+first transfer is accepted at edge 2,051. The events of Memory BIST move in the same
+way, and ``bist_done`` is registered high at edge 20,485.
+
 Reset timing by mode
 --------------------
 

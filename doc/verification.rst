@@ -55,7 +55,7 @@ Runs
        a new gain set every sweep.
    * - testmode
      - the reset run with ``test_mode`` high, where the reset synchronizer is bypassed
-       and ``in_ready`` rises two edges earlier (edge 2,051).
+       and the first transfer comes two edges earlier (edge 2,051).
    * - bist
      - March C- with ``bist_mode`` high: ``bist_done`` in its window, ``bist_fail``
        low, ``in_ready`` and ``out_valid`` low throughout, then a normal reset and a
