@@ -66,8 +66,7 @@ if {$count < $cluster_count} {
 }
 
 # Cluster centres: seeded one by one at the cell farthest from every centre so far, from
-# the cell nearest the logic's centroid, then moved to the mean of the cells nearest each
-# centre. Distances are Manhattan, as the wires of a fix run.
+# the cell nearest the logic's centroid. Distances are Manhattan, as the wires of a fix run.
 set mean_x [expr {[tcl::mathop::+ {*}$xs] / double($count)}]
 set mean_y [expr {[tcl::mathop::+ {*}$ys] / double($count)}]
 set nearest {}
@@ -103,10 +102,17 @@ while {[llength $centres] < $cluster_count} {
   set nearest $updated
 }
 
-for {set iteration 0} {$iteration < 30} {incr iteration} {
-  set sum_x [lrepeat $cluster_count 0.0]
-  set sum_y [lrepeat $cluster_count 0.0]
-  set members [lrepeat $cluster_count 0]
+# Each centre then moves to the point nearest to the farthest of its cells: the middle of
+# their bounding box in coordinates turned by 45 degrees (u = x + y, v = x - y), where a
+# Manhattan distance is the larger of the two differences. The spare check measures the
+# farthest cell, so the set of centres with the smallest one is kept.
+set best_centres $centres
+set best_worst inf
+for {set iteration 0} {$iteration < 100} {incr iteration} {
+  set u_low [lrepeat $cluster_count inf]
+  set u_high [lrepeat $cluster_count -inf]
+  set v_low [lrepeat $cluster_count inf]
+  set v_high [lrepeat $cluster_count -inf]
   set worst 0
   foreach x $xs y $ys {
     set best inf
@@ -121,16 +127,25 @@ for {set iteration 0} {$iteration < 30} {incr iteration} {
       incr cluster
     }
     set worst [expr {max($worst, $best)}]
-    lset sum_x $owner [expr {[lindex $sum_x $owner] + $x}]
-    lset sum_y $owner [expr {[lindex $sum_y $owner] + $y}]
-    lset members $owner [expr {[lindex $members $owner] + 1}]
+    set u [expr {$x + $y}]
+    set v [expr {$x - $y}]
+    lset u_low $owner [expr {min([lindex $u_low $owner], $u)}]
+    lset u_high $owner [expr {max([lindex $u_high $owner], $u)}]
+    lset v_low $owner [expr {min([lindex $v_low $owner], $v)}]
+    lset v_high $owner [expr {max([lindex $v_high $owner], $v)}]
+  }
+  if {$worst < $best_worst} {
+    set best_worst $worst
+    set best_centres $centres
   }
   set moved {}
-  foreach centre $centres total_x $sum_x total_y $sum_y size $members {
-    if {$size == 0} {
+  foreach centre $centres low $u_low high $u_high v_min $v_low v_max $v_high {
+    if {$low == inf} {
       lappend moved $centre
     } else {
-      lappend moved [list [expr {round($total_x / $size)}] [expr {round($total_y / $size)}]]
+      set u [expr {($low + $high) / 2.0}]
+      set v [expr {($v_min + $v_max) / 2.0}]
+      lappend moved [list [expr {round(($u + $v) / 2)}] [expr {round(($u - $v) / 2)}]]
     }
   }
   if {$moved eq $centres} {
@@ -138,6 +153,8 @@ for {set iteration 0} {$iteration < 30} {incr iteration} {
   }
   set centres $moved
 }
+set centres $best_centres
+set worst $best_worst
 puts "Spare cells: $cluster_count cluster centres over $count placed cells after $iteration rounds,\
   farthest cell [format %.1f [ord::dbu_to_microns $worst]] um from its centre"
 

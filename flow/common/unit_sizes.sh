@@ -21,9 +21,14 @@ sources() {
 part_sources=$(sources ssc_part $part_units ssc_sram_2048x64 ssc_clock_gate)
 top_sources=$(sources ssc_top $top_units ssc_clock_gate)
 
+# the in-flight table alone takes the size that ssc_part gives it, not its own default
+entries=$(sed -nE 's/.*parameter[[:space:]]+int[[:space:]]+INFLIGHT_ENTRIES[[:space:]]*=[[:space:]]*([0-9]+).*/\1/p' "$root/rtl/ssc_part.sv")
+[ -n "$entries" ] || { echo "unit_sizes: no INFLIGHT_ENTRIES default in rtl/ssc_part.sv" >&2; exit 1; }
+
 unit() {
-  local level=$1 module=$2 files=$3
-  yosys -q -p "read_liberty -lib $cells; read_liberty -lib $sram; read_slang $files --top $module; \
+  local level=$1 module=$2 files=$3 parameters=
+  [ "$module" = ssc_inflight ] && parameters="-G ENTRIES=$entries"
+  yosys -q -p "read_liberty -lib $cells; read_liberty -lib $sram; read_slang $files --top $module $parameters; \
     synth -top $module; dfflibmap -liberty $cells; abc -liberty $cells; opt_clean; \
     tee -q -o $out/$module.stat stat" > "$out/$module.log" 2>&1
   local count flops

@@ -82,9 +82,9 @@ export PDN_TCL = $(PART_FLOW)/pdn.tcl
 # A target density a little above the 52% fill lets related cells gather without crowding.
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/global_place.tcl
-# 24 spare clusters, 1.6% of release 2.0's cell area, on a pitch of about 143 um
+# 22 spare clusters, about 1.5% of the cell area, on a pitch of about 149 um
 include $(PART_COMMON)/spares.mk
-export SPARE_CLUSTERS = 24
+export SPARE_CLUSTERS = 22
 export SPARE_DISTANCE_LIMIT = 170
 # The reset tree is built on the global placement, before repair_design sizes the rest.
 export PRE_RESIZE_TCL = $(PART_COMMON)/reset_tree.tcl
