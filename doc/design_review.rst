@@ -143,10 +143,10 @@ cover each one.
      - Closed in release 1.2. The RTL was frozen with both sets, so the change is an ECO on release 1.1's routed partition (``eco/gain``): the second set, its clock gate, the set toggle, classification's copy of it and bit 2 of ``gain_select`` are gone, 183 cells and 6,203 um2 fewer a partition (S10). The specification's Gains section gives the edge argument.
      - config run with a packet right before the header, the partition mutant draw on the patched RTL, and the clean run of release 1.2 (runs/release_1_2.rst)
    * - R16
-     - The peak table occupancy is 3, and ``INFLIGHT_ENTRIES`` is 8, so slots 3 to 7 are never used.
+     - The peak table occupancy is 3, and ``INFLIGHT_ENTRIES`` at 8 left slots 3 to 7 unwritten, about 220 cells each in every partition.
      - medium
-     - No change: the specification takes the accepted size nearest the estimated cell count, and the spare entries keep the table safe if the bank schedule changes. The unused slots are listed among the mutant survivors.
-     - ``model/occupancy.py``, ``tests/entries/run.sh`` at 4 and 8
+     - Fixed: ``INFLIGHT_ENTRIES`` is 4, the smallest accepted setting that holds the peak. Slot 3 is still never written, since no setting below 4 is accepted, and is listed among the mutant survivors.
+     - ``make model-test``, whose occupancy search fails when the RTL default is above that setting, ``tests/entries/run.sh`` at 4 and 8, and the clean run S23 and T28 (runs/release_2_2.rst)
    * - R17
      - The spine's placeable area is a central block, so the H-tree's root buffer at the south edge and the tap buffers beside each partition's clock pin fall in placement-blocked corridors.
      - medium

@@ -108,7 +108,7 @@ give no output.
 Partition ports
 ===============
 
-``ssc_part`` has the parameter ``INFLIGHT_ENTRIES`` (8). The deal, exchange and merge
+``ssc_part`` has the parameter ``INFLIGHT_ENTRIES`` (4). The deal, exchange and merge
 signals are registered on both sides of every crossing, and so are the BIST
 commands. ``dl_ready``, ``mg_valid`` and ``bist_fail`` fall at the assertion of
 ``rst_n``.

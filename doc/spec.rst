@@ -105,9 +105,9 @@ classification (``ssc_classify``), the history controller with the bank port
 multiplexers, capture flops, merge and forwarding (``ssc_hist_ctrl``), the in-flight
 table (``ssc_inflight``), the filter (``ssc_filter``), the BIST adapter
 (``ssc_bist_port``) and four SRAM wrappers ``ssc_sram_2048x64`` (``u_bank0`` to
-``u_bank3``). The parameter ``INFLIGHT_ENTRIES`` sizes the in-flight table. It was
-planned at 6, may be set from 4 to 8, and is 8, the accepted size nearest the
-partition's estimated 17,000 cells (see Sizes).
+``u_bank3``). The parameter ``INFLIGHT_ENTRIES`` sizes the in-flight table. It may be
+set from 4 to 8 and is 4, the smallest setting that holds the table's peak of three
+entries (see In-flight table and bank schedule).
 
 Normal operation
 ================
@@ -592,6 +592,12 @@ the same count to every input pattern, and it reports a peak of 3 held entries a
 longest wait of two edges (``make model-test``). Counted with a slot that becomes free only
 one edge after the removal, the peak is 4 entries, still within the smallest
 setting.
+
+The table is therefore built at that smallest setting, 4 entries. A result takes the
+lowest free slot, so with at most three entries held slot 3 is never written. It stays,
+because no setting below 4 is accepted. ``make model-test`` fails when the default of
+``INFLIGHT_ENTRIES`` in ``rtl/ssc_part.sv`` is above the smallest accepted setting that
+holds the searched peak.
 
 No table-full stall is needed. Every setting of ``INFLIGHT_ENTRIES`` from 4 to 8 is
 above the peak, so a result always finds a free slot, and the RTL asserts in
@@ -1325,15 +1331,16 @@ A cluster takes 56.64 um of row and 214.10 um² of cell area.
 Amount and pitch
 ----------------
 
-The amount is about 1.5% of each level's standard-cell area in release 2.0 (runs S18
-and T22), counted on the logic and the flop of a cluster (195.96 um²). The partition had
-316,112 um², so 1.5% is 4,742 um² or 24 clusters, and the top had 96,662 um², so 1.5% is
-1,450 um² or 7 clusters. With the ties and diodes the 24 clusters take 5,138 um² (1.63%)
-and the 7 take 1,499 um² (1.55%).
+The amount is about 1.5% of each level's standard-cell area, counted on the logic and
+the flop of a cluster (195.96 um²). The top had 96,662 um² in release 2.0 (run T22), so
+1.5% is 1,450 um² or 7 clusters. The partition with its 4-entry table synthesizes to
+23,700 um² less than with 8 entries, which puts it near 293,000 um² when laid out (run
+S18 had 316,112 um²), so 1.5% is about 4,400 um² or 22 clusters. With the ties and
+diodes the 22 clusters take 4,710 um² and the 7 take 1,499 um².
 
 The partition's logic lies in the band and the column, whose rows cover 490,345 um².
-Spread evenly, each of the 24 clusters serves 20,431 um², a square of 143 um, whose
-farthest point is one pitch (143 um, Manhattan) from the centre. The band is only
+Spread evenly, each of the 22 clusters serves 22,288 um², a square of 149 um, whose
+farthest point is one pitch (149 um, Manhattan) from the centre. The band is only
 150 um high and the column 187 um wide, so the areas come out oblong, and we allow
 170 um. The top's logic lies in the spine's placeable block, 175.7 um wide and about
 1,440 um long. Seven clusters along it are about 206 um apart, so the farthest cell
@@ -1350,8 +1357,11 @@ Placement and connections
 The spares are placed by ``flow/common/spare_cells.tcl`` right after global placement,
 before the scan chains are stitched and the reset tree is built. The cluster centres
 come from the placed cells: the first is the cell nearest the logic's centroid, each
-further one the cell farthest from all centres so far, and then every centre moves to
-the mean of the cells nearest to it, with Manhattan distances. The clusters are
+further one the cell farthest from all centres so far. Then every centre moves, round
+by round, to the point nearest to the farthest of the cells nearest to it, and the set
+whose farthest cell is nearest is kept. Distances are Manhattan. In coordinates turned
+by 45 degrees (x + y and x - y) such a distance is the larger of the two differences,
+so that point is the middle of the cells' bounding box there. The clusters are
 numbered from the south-west, in 100 um bands from south to north. The cells of each
 cluster go as one block of three rows on the free sites nearest its centre, clear of
 blockages and fixed cells, and are placed FIRM, so that detailed placement, repair and
@@ -1372,8 +1382,7 @@ that a new register bit needs no clock wiring. ``RESET_B`` is on the level's res
 net, the net on most reset pins (behind the ``rst_n`` input buffer in the partition,
 behind the synchronizer's multiplexer at the top), so that the bit resets with the rest.
 ``SCE`` is on ``scan_en``, and the chains take the spare flops by location like every
-other flop, so full scan holds. The partition's chains hold 1,103 and 1,104 flops,
-the top's 443 and 444. A spare flop's ``D`` is constant, so no functional path ends
+other flop, so full scan holds. A spare flop's ``D`` is constant, so no functional path ends
 there, and its scan path is timed in shift like every other. No timing exception is
 added for the spares.
 

@@ -79,16 +79,34 @@ edge 2999``.
 Figures
 =======
 
-From ``signoff run signoff/ssc_top.toml --only lock,design,bench,coverage,mutants``
-on commit cf2e8ba: the bench passes in all eleven runs, coverage is 100% of lines
-(385 of 385) and of branches (131 of 131), and the mutants caught are 27 of 30 in the
-general draw and 19 of 20 in control logic. The eleven runs take about 4 s together
-after a 10 s build.
+From ``signoff run --only lock,design,bench,coverage,mutants`` of ``ssc_top_100mhz`` and
+``ssc_part_100mhz`` in CI on commit e758db1, where the in-flight table has 4 entries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Lines, branches
+     - Mutants caught, general draw
+     - Mutants caught, control logic
+   * - ``ssc_top``
+     - 383 of 383, 130 of 130
+     - 28 of 30 (one proved equivalent, one set aside)
+     - 19 of 20
+   * - ``ssc_part``
+     - 229 of 229, 65 of 65
+     - 27 of 30
+     - 15 of 20
+
+The bars are 85% and 70%. The bench passes in all twelve runs at both levels, and the
+runs take about 12 s together after the build.
 
 Surviving mutants
 =================
 
-Each survivor was worked through, and none can be seen at the ports.
+Each survivor of these draws was worked through, and none can be seen at the ports.
+The table says where that rests on reasoning and where on a simulated copy of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -103,23 +121,27 @@ Each survivor was worked through, and none can be seen at the ports.
    * - ``ssc_deal``, partition 3's ``dl_type`` stuck at 0 in the seam logic
      - The seam register then also loads at headers, but beat 0 of every sweep
        reloads it before any beat reads it.
-   * - ``ssc_inflight``, allocation chain stuck (two mutants)
-     - One leaves slot 3 unused, which no legal stream reaches, since the peak
-       occupancy is 3. The other allocates a result into two slots at once; the copies
-       are equal and retire together.
-
-The partition's own draw (``signoff run signoff/ssc_part.toml --only mutants``, the
-same bench with the partition tested where it stands) caught enough to pass, and left
-mutants of the same kinds: a bank compare in the in-flight table's write choice and
-slot 7's write flag, which only the unused upper slots reach, the allocation chain
-again, and lost resets of BIST compare registers that the reset state of the command
-register already keeps quiet.
-
-Other draws (``--seed 2``) left mutants of the same kinds: gain-set select bits, which
-no port can see because a header's gain load and the previous sweep's last gain read
-never need the other set; the BIST read enable held high during BIST writes, which
-the macro treats as a write-through; and lost resets of registers that are loaded
-before any output depends on them.
+   * - ``ssc_inflight``, slot 3's data bit 27 stuck at 0
+     - Slot 3 is never written. A result takes the lowest free slot and at most three
+       entries are held (specification, In-flight table and bank schedule).
+   * - ``ssc_inflight``, bit 0 of a slot's bank stuck at 0 in bank 1's write choice
+     - The tool's name (``bank[0]``) does not give the slot. On slot 0 the same fault
+       loses bank 1's writes from that slot, and a copy of the RTL with it failed
+       ``workload`` and ``samebin``. On slot 3 the copy passed ``workload``,
+       ``samebin`` and ``gaps``, so the survivor is the unwritten slot 3.
+   * - ``ssc_inflight``, allocation chain stuck or inverted (four mutants)
+     - Worked through on the code, not simulated one by one. In slot 3's iteration
+       each fault either never allocates slot 3, which no legal stream needs, or
+       allocates it beside the lowest free slot. The two copies are then equal, are
+       written at the same edge and retire together. A fault that copies a result into
+       a lower free slot behaves the same way while the table has room. The tool's
+       names do not give the loop iteration, and which one each mutant sits in was not
+       determined.
+   * - ``ssc_bist_port``, ``men_q``, ``check_sram_q`` and ``check_capture_q`` never
+       reset
+     - The same registers survived the draws of every earlier release and were worked
+       through then. The reset command register ahead of them keeps them quiet once
+       the reset is released.
 
 Release 2.0
 ===========
