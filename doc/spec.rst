@@ -1358,10 +1358,14 @@ The spares are placed by ``flow/common/spare_cells.tcl`` right after global plac
 before the scan chains are stitched and the reset tree is built. The cluster centres
 come from the placed cells: the first is the cell nearest the logic's centroid, each
 further one the cell farthest from all centres so far. Then every centre moves, round
-by round, to the point nearest to the farthest of the cells nearest to it, and the set
-whose farthest cell is nearest is kept. Distances are Manhattan. In coordinates turned
-by 45 degrees (x + y and x - y) such a distance is the larger of the two differences,
-so that point is the middle of the cells' bounding box there. The clusters are
+by round, towards the cells nearest to it, with Manhattan distances. In the partition
+it moves to the point nearest to the farthest of those cells, and the set whose
+farthest cell is nearest is kept. In coordinates turned by 45 degrees (x + y and
+x - y) a Manhattan distance is the larger of the two differences, so that point is the
+middle of the cells' bounding box there. At the top it moves to their mean. The cells
+that the flow later moves out of the placeable block count at its edge in the search,
+and the mean, which leans towards the dense south end, keeps them nearer (214.0 um in
+T27) than the minimax point (263.4 um in T28). The clusters are
 numbered from the south-west, in 100 um bands from south to north. The cells of each
 cluster go as one block of three rows on the free sites nearest its centre, clear of
 blockages and fixed cells, and are placed FIRM, so that detailed placement, repair and

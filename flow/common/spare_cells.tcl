@@ -102,13 +102,20 @@ while {[llength $centres] < $cluster_count} {
   set nearest $updated
 }
 
-# Each centre then moves to the point nearest to the farthest of its cells: the middle of
-# their bounding box in coordinates turned by 45 degrees (u = x + y, v = x - y), where a
-# Manhattan distance is the larger of the two differences. The spare check measures the
-# farthest cell, so the set of centres with the smallest one is kept.
+# Each centre then moves, round by round, with SPARE_CENTRES = minimax to the point
+# nearest to the farthest of its cells: the middle of their bounding box in coordinates
+# turned by 45 degrees (u = x + y, v = x - y), where a Manhattan distance is the larger
+# of the two differences. The set with the nearest farthest cell is kept, since that is
+# what the spare check measures. With SPARE_CENTRES = mean each centre moves to the mean
+# of its cells, which leans towards dense logic. At the top, cells outside the placeable
+# block count at its edge here, but the mean still serves the dense south end better.
+set minimax [expr {$::env(SPARE_CENTRES) eq "minimax"}]
 set best_centres $centres
 set best_worst inf
-for {set iteration 0} {$iteration < 100} {incr iteration} {
+for {set iteration 0} {$iteration < ($minimax ? 100 : 30)} {incr iteration} {
+  set sum_x [lrepeat $cluster_count 0.0]
+  set sum_y [lrepeat $cluster_count 0.0]
+  set members [lrepeat $cluster_count 0]
   set u_low [lrepeat $cluster_count inf]
   set u_high [lrepeat $cluster_count -inf]
   set v_low [lrepeat $cluster_count inf]
@@ -127,6 +134,9 @@ for {set iteration 0} {$iteration < 100} {incr iteration} {
       incr cluster
     }
     set worst [expr {max($worst, $best)}]
+    lset sum_x $owner [expr {[lindex $sum_x $owner] + $x}]
+    lset sum_y $owner [expr {[lindex $sum_y $owner] + $y}]
+    lset members $owner [expr {[lindex $members $owner] + 1}]
     set u [expr {$x + $y}]
     set v [expr {$x - $y}]
     lset u_low $owner [expr {min([lindex $u_low $owner], $u)}]
@@ -139,13 +149,16 @@ for {set iteration 0} {$iteration < 100} {incr iteration} {
     set best_centres $centres
   }
   set moved {}
-  foreach centre $centres low $u_low high $u_high v_min $v_low v_max $v_high {
-    if {$low == inf} {
+  foreach centre $centres total_x $sum_x total_y $sum_y size $members \
+      low $u_low high $u_high v_min $v_low v_max $v_high {
+    if {$size == 0} {
       lappend moved $centre
-    } else {
+    } elseif {$minimax} {
       set u [expr {($low + $high) / 2.0}]
       set v [expr {($v_min + $v_max) / 2.0}]
       lappend moved [list [expr {round(($u + $v) / 2)}] [expr {round(($u - $v) / 2)}]]
+    } else {
+      lappend moved [list [expr {round($total_x / $size)}] [expr {round($total_y / $size)}]]
     }
   }
   if {$moved eq $centres} {
@@ -153,8 +166,10 @@ for {set iteration 0} {$iteration < 100} {incr iteration} {
   }
   set centres $moved
 }
-set centres $best_centres
-set worst $best_worst
+if {$minimax} {
+  set centres $best_centres
+  set worst $best_worst
+}
 puts "Spare cells: $cluster_count cluster centres over $count placed cells after $iteration rounds,\
   farthest cell [format %.1f [ord::dbu_to_microns $worst]] um from its centre"
 

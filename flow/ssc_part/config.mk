@@ -86,6 +86,7 @@ export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/global_place.tcl
 include $(PART_COMMON)/spares.mk
 export SPARE_CLUSTERS = 22
 export SPARE_DISTANCE_LIMIT = 170
+export SPARE_CENTRES = minimax
 # The reset tree is built on the global placement, before repair_design sizes the rest.
 export PRE_RESIZE_TCL = $(PART_COMMON)/reset_tree.tcl
 export SCAN_ENABLE_PORT = scan_en

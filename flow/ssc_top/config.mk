@@ -108,6 +108,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 include $(TOP_COMMON)/spares.mk
 export SPARE_CLUSTERS = 7
 export SPARE_DISTANCE_LIMIT = 250
+# Cells that the flow moves out of the placeable block later count at its edge in the
+# centre search, so the mean, which leans towards the dense south end, serves the top
+# better (214.0 um in T27) than the minimax point (263.4 um in T28).
+export SPARE_CENTRES = mean
 # The reset tree is built on the global placement, before repair_design sizes the rest.
 export PRE_RESIZE_TCL = $(TOP_COMMON)/reset_tree.tcl
 # clock tree: the scripted H-tree (clock_htree.tcl) places the root, centre and tap
