@@ -6,13 +6,12 @@ Mousebird-SSC is delivered as one hard block, ``ssc_top``, with its four partiti
 ``ssc_part`` and their 16 SRAMs inside. It is built in IHP SG13G2 on all seven metal
 layers, Metal1 to TopMetal2, and runs on one clock, ``clk``, at 10.0 ns in the 100 MHz
 grade or at 11.76 ns in the 85 MHz bin, on the same layout. The figures here come from
-the clean sign-off run of release 2.1, T27 (top) on S22 (partition), unless a row names
-another run. The flat figures come from the flat timing check and the views with joined
-parasitics, run again at commit 94dd612 on that run's databases and extraction. Release
-2.1 is a drop-in for release 2.0: ports, pins, pin order, outline and the clock and
-supply pins are unchanged. It adds spare cells at both levels for metal-only fixes
-(specification, Spare cells), and every cell, wire and timing figure is new, so
-integration must take every view again (Views).
+the clean run of release 2.2, T29 (top) on S24 (partition), unless a row names another
+run. The partition is signed off at both grades. The top is not: its sign-off fails the
+antenna ratio of one input net (README, Open items). Release 2.2 is a drop-in for
+release 2.1: ports, pins, pin order, outline and the clock and supply pins are
+unchanged. Its partitions hold a smaller in-flight table, and every cell, wire and
+timing figure is new, so integration must take every view again (Views).
 
 Outline and abutment
 ====================
@@ -89,16 +88,16 @@ west and the east edge, and that is where the chip grid must join it, since noth
 pass over the block. Inside, the stripes meet each partition's TopMetal1 stripes and the
 spine's TopMetal1 straps through vias.
 
-Sign-off's power run gives 195.1 mW for the whole block at the typical corner in the
-bench workload at 100 MHz (T27, with each partition at its S22 figure of 46.6 mW), about
-163 mA per rail at 1.2 V, and 165.9 mW at 85 MHz.
+Sign-off's power run gives 194.1 mW for the whole block at the typical corner in the
+bench workload at 100 MHz (T29, with each partition at its S24 figure of 46.4 mW), about
+162 mA per rail at 1.2 V, and 165.1 mW at 85 MHz.
 
-The static drop is limited to 3% per rail. The block's own grid takes 0.19% of it on
-VDD (0.08% in the top and 0.11% in a partition) and 0.18% on VSS (0.07% and 0.11%) at
+The static drop is limited to 3% per rail. The block's own grid takes 0.16% of it on
+VDD (0.07% in the top and 0.09% in a partition) and 0.17% on VSS (0.06% and 0.10%) at
 100 MHz. The analysis holds every supply pin at the ideal voltage, and the pins are the
 whole stripes, so the drop along a stripe from its ends is not in these figures. A
 stripe is about 11.3 ohm from end to end (0.0145 ohm per square over 3,751.68 by
-4.8 um). If the 163 mA is shared evenly over the 73 stripes of a rail and each stripe is
+4.8 um). If the 162 mA is shared evenly over the 73 stripes of a rail and each stripe is
 fed from both ends, the middle of the die sees about 3.1 mV (0.26%) more. That is an
 estimate, not an analysis. A chip that holds the whole path from its supply to the cells
 to 3% then has about 2.5% left for its own grid on each rail.
@@ -110,27 +109,27 @@ Clock
 and the chip must reach it on TopMetal1. The block's constraints put no source latency
 on ``clk``. They time the block from its pin and count the port delays from the mean
 clock arrival at the block's registers. The chip's tree should therefore clock the
-neighbours' registers when the block's registers see ``clk``. Flat timing of T27 on S22,
-with joined parasitics, gives the figures below over all 9,715 flip-flops. The
-partition's registers arrive 1.700 ns after its own ``clk`` pin on average at the slow
-corner (measured on S22 when its views were written).
+neighbours' registers when the block's registers see ``clk``. Flat timing of T29 on S24,
+with joined parasitics, gives the figures below over all 8,923 flip-flops. The
+partition's registers arrive 1.730 ns after its own ``clk`` pin on average at the slow
+corner (measured on S24 when its views were written).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Figure, T27 flat
+   * - Figure, T29 flat
      - Slow
      - Fast
    * - Arrival at the four partition taps
-     - 0.726 ns
-     - 0.312 ns
+     - 0.717 ns
+     - 0.309 ns
    * - Insertion, ``clk`` pin to the latest flip-flop
-     - 2.780 ns
-     - 1.233 ns
+     - 2.671 ns
+     - 1.168 ns
    * - Spread over all flip-flops
-     - 0.443 ns
-     - 0.229 ns
+     - 0.259 ns
+     - 0.119 ns
 
 The specification allows at most 5.1 ns of insertion and 0.8 ns of spread. The tree
 inside is a scripted H-tree in the spine with one tap per partition, drawn on TopMetal1
@@ -210,15 +209,15 @@ runs from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses a level boundary.
      - Shift at 50 ns
    * - 0 to 7
      - chains 2k and 2k+1 in ``u_partk``
-     - 1,103 and 1,104
-     - 55.2 us
+     - 1,004 and 1,005
+     - 50.25 us
    * - 8, 9
      - top
      - 443 and 444
      - 22.2 us
 
-A full load therefore takes 1,104 shift cycles. The chain lengths are those of the
-flow's scan reports of S22 and T27, spare flops included.
+A full load therefore takes 1,005 shift cycles. The chain lengths are those of the
+flow's scan reports of S24 and T29, spare flops included.
 
 Views
 =====
@@ -275,9 +274,9 @@ both levels, and lists each file with its size in ``MANIFEST.txt``.
      - 1.32 V, -40 C
      - hold. The SRAM's view is the kit's only fast one, at -55 C.
 
-Release 2.1 placed and routed both levels again from global placement on, to put in the
-spare cells, so integration must take again every file above: both GDS files and the assembled one, both LEFs (pins and outline unchanged,
-obstructions new), the Liberty views of both levels at all three corners, both netlists,
+Release 2.2 synthesized, placed and routed both levels again, so integration must take
+again every file above: both GDS files and the assembled one, both LEFs (pins and
+outline unchanged, obstructions new), the Liberty views of both levels at all three corners, both netlists,
 the SPEF of both levels and the SDC. The SDC views come in one set for each grade,
 ``sdc/100mhz/`` at 10.0 ns in ``func`` and ``bist`` and ``sdc/85mhz/`` at 11.76 ns, the
 period that ``signoff/ssc_top.toml`` signs off. Both sets are written on the same
@@ -295,7 +294,7 @@ slower, since it widens every input pin's capacitance range by about 10% either 
 ``reports/library_margin.txt`` gives the worst setup slack of each level with it at the
 slow corner, in ``func`` and ``bist`` at both periods. It is a figure for planning a
 move to that release, not a check, and a negative one does not fail ``make views``. On
-the clean run's data (S22, T27):
+the clean run's data (S24, T29):
 
 .. list-table::
    :header-rows: 1
@@ -307,20 +306,20 @@ the clean run's data (S22, T27):
      - 11.76 ns, sign-off
      - 11.76 ns, 0.1.4
    * - ``ssc_part`` alone
-     - +0.278 ns
-     - +0.229 ns
-     - +1.523 ns
-     - +1.496 ns
+     - +0.243 ns
+     - +0.131 ns
+     - +1.534 ns
+     - +1.513 ns
    * - ``ssc_top`` flat
-     - +0.244 ns
-     - +0.008 ns
-     - +2.004 ns
-     - +1.768 ns
+     - +0.058 ns
+     - -0.170 ns
+     - +1.818 ns
+     - +1.590 ns
 
 The block's worst path is the top's own, from ``u_input_stage`` to ``u_bearing_map``,
-about 30 stages of small gates, and keeps only 8 ps with 0.1.4 (run records, Hand-off
-reports). On S21 and T26, where the same path had +0.113 ns in sign-off, it was
--0.123 ns.
+about 30 stages of small gates. With 0.1.4 it misses by 0.170 ns at 10 ns on two
+endpoints, and a move to that release would have to recover it. Its slack in sign-off
+moves with the top's placement (+0.244, +0.158 and +0.058 ns in T27, T28 and T29).
 
 The Liberty views give one delay per arc, taken from the late paths, so they overstate
 the earliest outputs. In T9 a merge output left a partition 0.55 ns before its view's
@@ -367,10 +366,9 @@ own mean register clock arrival. The grade files set them (specification, Speed 
      - 6.5 ns
 
 Inside is the period less the setup uncertainty of 0.35 ns and the budget. In shift the
-period is 50 ns. Flat timing of T27 on S22 at 10 ns, with joined parasitics, gives these
+period is 50 ns. Flat timing of T29 on S24 at 10 ns, with joined parasitics, gives these
 worst slacks per interface over all four partitions
-(``build/views/reports/crossings_summary.txt`` of the views made at 94dd612 on the clean
-run's data):
+(``build/views/reports/crossings_summary.txt`` of the clean run):
 
 .. list-table::
    :header-rows: 1
@@ -383,65 +381,63 @@ run's data):
      - Hold, fast (ns)
    * - deal, top to partition
      - func
-     - +5.304
-     - +1.141
-     - +0.311
+     - +5.793
+     - +1.139
+     - +0.350
    * - ``dl_ready``, partition to top
      - func
-     - +5.062
-     - +2.413
-     - +0.869
+     - +3.873
+     - +3.287
+     - +1.157
    * - ``xv_``, partition to partition
      - func
-     - +4.327
-     - +2.268
-     - +0.819
+     - +4.160
+     - +2.346
+     - +0.814
    * - ``xa_``, partition to partition
      - func
-     - +4.668
-     - +2.491
-     - +0.939
+     - +4.449
+     - +2.770
+     - +0.982
    * - ``xa_in`` from the seam registers
      - func
-     - +6.333
-     - +1.671
-     - +0.536
+     - +6.231
+     - +1.936
+     - +0.605
    * - merge, partition to top
      - func
-     - +5.343
-     - +0.752
-     - +0.312
+     - +6.096
+     - +0.777
+     - +0.278
    * - BIST command, top to partition
      - bist
-     - +5.765
-     - +1.607
-     - +0.474
+     - +5.465
+     - +1.416
+     - +0.459
    * - ``bist_fail``, partition to top
      - bist
-     - +4.773
-     - +2.430
-     - +0.850
+     - +5.315
+     - +2.503
+     - +0.862
    * - ``scan_in``, top to partition
      - shift
-     - +41.691
-     - +1.224
-     - +0.422
+     - +42.091
+     - +1.165
+     - +0.406
    * - ``scan_out``, partition to top
      - shift
-     - +41.162
-     - +1.072
-     - +0.367
+     - +41.978
+     - +1.138
+     - +0.401
    * - ``rst_n``, top to partition
      - func
-     - +6.101
-     - +1.386
-     - +0.461
+     - +5.804
+     - +1.520
+     - +0.511
 
-Since the joined parasitics put the top's wires on the partitions' outputs, the outputs
-show less setup and more hold slack than the figures of earlier releases, which were
-read level by level. The merge outputs lose most, because
-their buffers were sized for the 25 fF of the partition's constraints and drive up to
-0.21 pF. The deal inputs now keep the least hold slack at the fast corner.
+The joined parasitics put the top's wires on the partitions' outputs. The merge outputs'
+buffers were sized for the 25 fF of the partition's constraints and drive up to
+0.21 pF, and the merge keeps the least hold slack at the fast corner.
 
 The table that follows is release 1.0's, from T13 on S7 at 11.76 ns, and is kept for comparison.
 
@@ -678,10 +674,12 @@ Not checked
 * The top's utilization target stays open in ``signoff/pending``. The top's own logic
   fills 30% of the spine's placeable block against the 58% target, because every layout
   at 58% overflowed global routing at the block's south edge, where the pin wires arrive.
-* The top's antenna check does not cover wires that end on a partition's gates, because
-  the partition's abstract has no antenna figures. A diode stands beside every such pin
-  instead, and the kit's stricter antenna deck marks no gate in the assembled GDS of
-  T27.
+* The top's sign-off fails its antenna check on one input net, ``in_data[69]``, at a
+  Metal2 ratio of 209.65 against 200 at a hold delay cell (T29), so the block is not
+  signed off. The check does not cover wires that end on a partition's gates, because
+  the partition's abstract has no antenna figures, and a diode stands beside every such
+  pin instead. The kit's stricter antenna deck marks that gate and four SRAM input pins
+  inside the partition in the assembled GDS of T29 (README, Open items).
 * DRC inside the partitions is judged at the partition's own sign-off, since they are
   black boxes at the top. The abutment with the two neighbours has not been checked,
   because no layout of them is in the repository.

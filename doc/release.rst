@@ -15,6 +15,9 @@ folder, by ``make signoff``. Files that a release names and that main no longer 
    * - Release
      - Commit to check out
      - Clean run, at commit
+   * - 2.2 (top not signed off)
+     - 7db1ed2
+     - S24 and T29, at 7db1ed2
    * - 2.1
      - ac29e43 (later commits change documents, records and the flat timing check)
      - S22 and T27, at ac29e43
@@ -34,6 +37,28 @@ folder, by ``make signoff``. Files that a release names and that main no longer 
 Since 1.2 the RTL and bench on main hold release 1.2's function: ``eco/gain/rtl.patch``
 and ``eco/gain/tests.patch`` were applied to ``rtl/`` and ``tb/`` byte for byte, and the
 ECO's script and configurations left main.
+
+Release 2.2
+===========
+
+Release 2.2 builds the in-flight table at 4 entries, the smallest accepted setting that
+holds the table's peak of three (specification, In-flight table and bank schedule), so
+that no slot of the table stands unused above slot 3. The ports, pins and pin order,
+the outline, the partition frame, the macro placement, the H-tree and the SRAM advance
+are release 2.1's, and both levels were synthesized and laid out again. The spare plan
+follows the smaller partition: 22 clusters on centres that keep the farthest cell near,
+and the top's 7 clusters as before (specification, Spare cells). The floorplan check
+holds the outline fixed at RTL freeze, which the cells now fill to 46.0%.
+
+Release 2.2 is commit 7db1ed2. The clean ``make signoff`` run on an empty build folder of
+a fresh clone of that commit (S24 for the partition, T29 for the top, recorded in
+runs/release_2_2.rst) ended with status 2 after 5,914 s. The partition printed
+``SIGNOFF PASS`` at both grades. The top printed ``SIGNOFF FAIL`` at both grades, on one
+antenna ratio of its own input net ``in_data[69]`` (209.65 against 200), and the
+stricter antenna deck failed on that gate and four SRAM input pins of the partition.
+Every other step passed. Release 2.2 is therefore not signed off at the top, and release
+2.1 stays the last release signed off at every level. ``signoff run --release`` was not
+run. The hand-off views of release 2.2 come from T29 and S24.
 
 Release 2.1
 ===========

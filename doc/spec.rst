@@ -916,6 +916,10 @@ SRAMs with their halos and the channels between them.
    * - Utilization
      - 51.9%
 
+The outline has stayed as it was fixed since. With the in-flight table at 4 entries the
+partition's cells with scan flops take 217,634 um², 46.0% of the same placeable area
+(run S24).
+
 The die follows from the partition and the routing space, since the spine's width is
 set by its wires and not by the top's 77,012 um² of cells (175.68 um at 30%, 87.9 um
 at 58%)::
@@ -1333,10 +1337,10 @@ Amount and pitch
 
 The amount is about 1.5% of each level's standard-cell area, counted on the logic and
 the flop of a cluster (195.96 um²). The top had 96,662 um² in release 2.0 (run T22), so
-1.5% is 1,450 um² or 7 clusters. The partition with its 4-entry table synthesizes to
-23,700 um² less than with 8 entries, which puts it near 293,000 um² when laid out (run
-S18 had 316,112 um²), so 1.5% is about 4,400 um² or 22 clusters. With the ties and
-diodes the 22 clusters take 4,710 um² and the 7 take 1,499 um².
+1.5% is 1,450 um² or 7 clusters. The partition with its 4-entry table has 292,826 um²
+laid out (run S24), so 1.5% is 4,392 um² or 22 clusters. With the ties and diodes the
+22 clusters take 4,710 um² (1.61%) and the 7 take 1,499 um² (1.52% of T29's
+98,907 um²).
 
 The partition's logic lies in the band and the column, whose rows cover 490,345 um².
 Spread evenly, each of the 22 clusters serves 22,288 um², a square of 149 um, whose
@@ -1364,8 +1368,8 @@ farthest cell is nearest is kept. In coordinates turned by 45 degrees (x + y and
 x - y) a Manhattan distance is the larger of the two differences, so that point is the
 middle of the cells' bounding box there. At the top it moves to their mean. The cells
 that the flow later moves out of the placeable block count at its edge in the search,
-and the mean, which leans towards the dense south end, keeps them nearer (214.0 um in
-T27) than the minimax point (263.4 um in T28). The clusters are
+and the mean, which leans towards the dense south end, keeps them nearer (210.2 um in
+T29) than the minimax point (263.4 um in T28). The clusters are
 numbered from the south-west, in 100 um bands from south to north. The cells of each
 cluster go as one block of three rows on the free sites nearest its centre, clear of
 blockages and fixed cells, and are placed FIRM, so that detailed placement, repair and
@@ -1440,39 +1444,39 @@ and to the clock bar alike.
 Sizes
 =====
 
-The planned size is that of the frozen RTL (commit 53e0d77) as the flow synthesizes
-it, with ``INFLIGHT_ENTRIES`` at 8. The figures come from the synthesis of runs S5 and
-T11 and count scan flops as plain ones, since scan is inserted at the floorplan.
+The size is that of the RTL as the flow synthesizes it, with ``INFLIGHT_ENTRIES`` at 4.
+The figures are sign-off's of runs S24 and T29 and count scan flops as plain ones,
+since scan is inserted at the floorplan.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - Level
-     - Planned cells
-     - Planned flops
+     - Cells
+     - Flops
      - First estimate, cells
      - First estimate, flops
    * - ``ssc_part``, each
-     - 12,604 (4 of them SRAMs)
-     - 2,250
+     - 11,130 (4 of them SRAMs)
+     - 1,987
      - 17,000
      - 2,500
    * - ``ssc_top``, own logic
-     - 2,758
+     - 2,754
      - 880
      - 12,000
      - 1,000
 
-The four partitions and the top give 53,174 cells as synthesized. Placement adds tie
+The four partitions and the top give 47,274 cells as synthesized. Placement adds tie
 cells on the reset pins of flops that have no reset (every flop of the kit has one),
-the tree, hold buffers, repair and antenna diodes, so a routed partition has 17,639
-cells, 2,080 of them tie cells (run S5).
+the tree, hold buffers, repair, antenna diodes and the spare cells, so a routed
+partition has 16,682 cells, 396 of them spares (run S24).
 
 Both levels came out well under the first estimate, which assumed wider datapaths
 than the RTL needs. Each unit synthesized alone gives these counts
 (``flow/common/unit_sizes.sh``, Yosys's stock mapping on the typical library, so the
-totals differ from the flow's):
+totals differ from the flow's). The in-flight table is built at the partition's size.
 
 .. list-table::
    :header-rows: 1
@@ -1482,20 +1486,20 @@ totals differ from the flow's):
      - Cells
      - Flops
    * - ``ssc_filter``
-     - 2,132
-     - 228
+     - 1,968
+     - 164
    * - ``ssc_interp``
      - 1,702
      - 108
-   * - ``ssc_inflight``
-     - 1,625
-     - 327
    * - ``ssc_sweep_store``
      - 1,548
      - 1,024
+   * - ``ssc_inflight``
+     - 1,181
+     - 229
    * - ``ssc_classify``
-     - 740
-     - 30
+     - 757
+     - 28
    * - ``ssc_hist_ctrl``
      - 703
      - 314
@@ -1503,8 +1507,8 @@ totals differ from the flow's):
      - 297
      - 22
    * - ``ssc_deal_in``
-     - 167
-     - 99
+     - 164
+     - 98
    * - ``ssc_bearing_map``
      - 858
      - 65
@@ -1520,17 +1524,15 @@ totals differ from the flow's):
    * - ``ssc_mbist_ctrl``
      - 150
      - 23
-
-The table gives the units of release 1.1. Release 1.2 keeps one gain set, which takes
-64 flops out of ``ssc_filter``, two out of ``ssc_classify`` and one out of
-``ssc_deal_in``. The patched partition synthesizes to 12,571 cells where release 1.1's
-gave 12,600.
+   * - ``ssc_reset_sync``
+     - 3
+     - 2
 
 In the partition, the previous-sweep store is 1,024 flops with almost no logic,
 because each row has its own clock gate and so needs no hold multiplexer. The filter
 and interpolation work on 8-bit cells with 8-bit weights and gains, four lanes each,
 and classification needs only adders and comparators over the eight-cell window. The
-in-flight table is the unit that ``INFLIGHT_ENTRIES`` scales, about 200 cells an entry.
+in-flight table is the unit that ``INFLIGHT_ENTRIES`` scales, about 220 cells an entry.
 In the top, most flops sit in the deal, seam and output registers, which carry no
 logic, and the merge only selects among the four partitions' results. The bearing map
 is the largest unit there, because of its divider. No logic is added to reach the first

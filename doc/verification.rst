@@ -101,6 +101,8 @@ From ``signoff run --only lock,design,bench,coverage,mutants`` of ``ssc_top_100m
 
 The bars are 85% and 70%. The bench passes in all twelve runs at both levels, and the
 runs take about 12 s together after the build.
+The clean run's sign-off (S24 and T29) gave the same coverage and mutant counts, and the
+bench passed on the final netlists in ``gatesim`` at both levels and both grades.
 
 Surviving mutants
 =================

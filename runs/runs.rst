@@ -581,3 +581,43 @@ modes and corners.
      - 0
      - 98,415
      - ac29e43
+   * - S23
+     - ssc_part
+     - clean make signoff at 10fde9c, in-flight table at 4 entries, 22 spare clusters on minimax centres; sign-off passes at 10 ns and 11.76 ns, skew 0.263 ns; routing 39 min; the strict antenna deck marks four SRAM input pins
+     - +0.243
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 292,826
+     - 10fde9c
+   * - T28
+     - ssc_top
+     - the same clean run, top on S23's views; sign-off passes at 10 ns and 11.76 ns; the spare check fails (an input-stage flop 263.4 um from its cluster, against 250)
+     - +0.158
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 98,956
+     - 10fde9c
+   * - S24
+     - ssc_part
+     - clean make signoff at 7db1ed2; the same databases as S23
+     - +0.243
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 292,826
+     - 7db1ed2
+   * - T29
+     - ssc_top
+     - the same clean run, top on S24's views with mean spare centres (210.2 um); sign-off fails ``antenna`` at both periods on one input net (in_data[69], 209.65 against 200 on Metal2), every other check passes; not signed off
+     - +0.058
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 98,907
+     - 7db1ed2

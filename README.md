@@ -16,90 +16,86 @@ The RTL was frozen at commit 53e0d77, and with it the outline and the south edge
 order, both recorded in doc/spec.rst. The die is 3,751.68 by 2,930.34 um
 (10,993,698 um2), and each partition 1,777.92 by 1,413.72 um. Every RTL change since then
 names its reason (a report, a review finding or a failing test) in its commit. The RTL on
-main holds release 1.2's function (one gain set per partition).
+main holds release 1.2's function (one gain set per partition) with the in-flight table
+at 4 entries.
 
-Every figure below comes from one clean `make signoff` run on an empty build folder of a
-fresh clone of commit ac29e43: run S22 for the partition and T27 for the top
-(runs/release_2_1.rst). Both levels were laid out at 10 ns, and the same databases and
-GDS were signed off four times. The `signoff` command printed `SIGNOFF PASS
-ssc_part_100mhz` and `SIGNOFF PASS ssc_part` with 29 passed each, and `SIGNOFF PASS
-ssc_top_100mhz` and `SIGNOFF PASS ssc_top` with 30 passed each. That run had `--record`,
-so the `record` item only wrote runs/signoff.csv. Every one of the project's own checks
-passed, and `make signoff` ended with status 0 after 12,425 s. The flat rows come from
-the flat timing check with joined parasitics (commit 94dd612), run again on the same
-databases and extraction, as the section on release 2.1 explains. One item stands in
-`signoff/pending`: the top's utilization (30% of its placeable block against 58%). Every
-other target in the table below is met at both grades.
+**Main is not signed off at the top.** Every figure below comes from one clean `make
+signoff` run on an empty build folder of a fresh clone of commit 7db1ed2: run S24 for
+the partition and T29 for the top (runs/release_2_2.rst). Both levels were laid out at
+10 ns, and the same databases and GDS were signed off four times. The `signoff` command
+printed `SIGNOFF PASS ssc_part_100mhz` and `SIGNOFF PASS ssc_part` with 29 passed each.
+It printed `SIGNOFF FAIL` for `ssc_top_100mhz` and `ssc_top`, with 29 passed and one
+failed, `antenna`: the top's input net `in_data[69]` reaches a hold delay cell at a
+Metal2 ratio of 209.65 against 200, after the ECO's three rounds of antenna repair. Of the
+project's own checks, `antenna-strict` failed as well (four SRAM input pins inside the
+partition and the same top gate), and every other one passed. `make signoff` ended with
+status 2 after 5,914 s. Release 2.1 (commit ac29e43) stays the last release signed off at
+every level. One item stands in `signoff/pending`: the top's utilization (30% of its
+placeable block against 58%).
 
 ## Targets and results
 
-| Target | Limit | 100 MHz grade (S22, T27) | 85 MHz bin, same layout |
+| Target | Limit | 100 MHz grade (S24, T29) | 85 MHz bin, same layout |
 | --- | --- | --- | --- |
 | Period in `func` and `bist` | 10.0 ns, 11.76 ns | 10.0 ns | 11.76 ns |
-| Setup, slow corner, 5% OCV, extracted | WNS >= 0 | partition +0.278 ns, top +0.244 ns | partition +1.523 ns, top +2.004 ns |
-| Hold, slow and fast, extracted | >= 0 | partition +0.085 ns, top +0.136 ns | the same |
-| Flat setup across both levels | >= 0 in every mode | +0.244 ns (`shift` +40.244 ns) | +2.004 ns (`shift` +40.244 ns) |
-| Flat hold across both levels | >= 0 in every mode | +0.278 ns slow, +0.086 ns fast | the same |
+| Setup, slow corner, 5% OCV, extracted | WNS >= 0 | partition +0.243 ns, top +0.058 ns | partition +1.534 ns, top +1.818 ns |
+| Hold, slow and fast, extracted | >= 0 | partition +0.066 ns, top +0.138 ns | the same |
+| Flat setup across both levels | >= 0 in every mode | +0.058 ns (`shift` +40.058 ns) | +1.818 ns (`shift` +40.058 ns) |
+| Flat hold across both levels | >= 0 in every mode | +0.196 ns slow, +0.083 ns fast | the same |
 | Throughput | 33 cycles a full sweep | 33 | 33 |
 | Latency, pins to pins | at most 12 cycles | 10 for every beat | 10 |
-| Partition utilization | 52% of placeable area | 51.0% after synthesis with scan flops and without spares, 57.2% after placement with spares and repair (outline frozen) | |
+| Partition utilization | 52% of placeable area at RTL freeze | 46.0% after synthesis with scan flops in the outline fixed at freeze (51.9% then), 51.8% after placement with spares and repair | |
 | Top utilization (own logic) | 58% | 30% of its placeable block (open) | |
-| Spare cells | about 1.5% of each level's cell area, every cell within reach | partition 24 clusters, 432 cells, 1.60%, farthest logic cell 153.7 um (170 um allowed); top 7 clusters, 126 cells, 1.52%, farthest 214.0 um (250 um allowed) | |
-| Clock tree | H-tree on TopMetal1 and TopMetal2 | release 2.0's H-tree, unchanged (2,895.9 um of TopMetal1 in T22, 339.1 um of TopMetal2 in T27); below them only via stacks and the 7.6 to 10.4 um legs into the partitions' Metal3 pins | |
-| Insertion delay | at most 5.1 ns | 2.780 ns slow, 1.233 ns fast, flat | |
+| In-flight table | 4 to 8 entries, sized by the recurrence | 4, the smallest accepted size that holds the peak of 3 | |
+| Spare cells | about 1.5% of each level's cell area, every cell within reach | partition 22 clusters, 396 cells, 1.61%, farthest logic cell 160.9 um (170 um allowed); top 7 clusters, 126 cells, 1.52%, farthest 210.2 um (250 um allowed) | |
+| Clock tree | H-tree on TopMetal1 and TopMetal2 | release 2.0's H-tree, unchanged; below them only via stacks and the legs into the partitions' Metal3 pins | |
+| Insertion delay | at most 5.1 ns | 2.671 ns slow, 1.168 ns fast, flat | |
 | Tap arrival spread | at most 150 ps, both corners | 0 ps slow, 0 ps fast | |
-| Skew over all flip-flops | at most 0.8 ns, flat | 0.443 ns slow, 0.229 ns fast | |
-| Skew inside a partition | its 0.55 ns share (doc/spec.rst, Clocking) | 0.445 ns slow, 0.186 ns fast | |
-| SRAM clock advance | 0.55 to 1.0 ns slow, 0.40 ns over the capture flops | 0.748 to 0.818 ns, 0.646 to 0.740 ns over the capture flops | |
-| Reset net | 0.4 ns transition at every reset pin | partition 0.239 ns, top 0.197 ns (slow) | |
-| Hold buffers | under 10% of cell area | partition 1.9%, top 2.5% | |
-| Static IR drop | 3% summed per rail | 0.19% VDD, 0.18% VSS at 100 MHz | |
-| Grid current | within the LEF's DC limits | worst segment at 25% of its limit | |
+| Skew over all flip-flops | at most 0.8 ns, flat | 0.259 ns slow, 0.119 ns fast | |
+| Skew inside a partition | its 0.55 ns share (doc/spec.rst, Clocking) | 0.263 ns slow, 0.111 ns fast | |
+| SRAM clock advance | 0.55 to 1.0 ns slow, 0.40 ns over the capture flops | 0.761 to 0.835 ns, 0.650 to 0.783 ns over the capture flops | |
+| Reset net | 0.4 ns transition at every reset pin | partition 0.211 ns, top 0.194 ns (slow) | |
+| Hold buffers | under 10% of cell area | partition 2.1%, top 2.6% | |
+| Static IR drop | 3% summed per rail | 0.16% VDD, 0.17% VSS at 100 MHz | |
+| Grid current | within the LEF's DC limits | worst segment at 20% of its limit | |
 | TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide | no line wider than 5 um | |
-| DRC, LVS, antennas | clean | clean at both levels; the stricter antenna deck marks no gate | |
-| Scan chains | ten chains shift in order | all ten on the final netlists (partition chains of 1,103 and 1,104 flops, spare flops included) | |
+| DRC, LVS | clean | clean at both levels | |
+| Antennas | clean | partition clean; top fails on one net (`in_data[69]`, 209.65 against 200, open); the stricter deck marks that gate and four SRAM input pins in the partition (open) | |
+| Scan chains | ten chains shift in order | all ten on the final netlists (partition chains of 1,004 and 1,005 flops, top 443 and 444, spare flops included) | |
 | Control outputs after reset | never unknown | none unknown, RTL and final netlists | |
-| Bench mutants | sign-off's bars | partition 26 of 30 and 14 of 20 in control logic, top 28 of 30 and 19 of 20 | |
+| Bench mutants | sign-off's bars | partition 27 of 30 and 15 of 20 in control logic, top 28 of 30 and 19 of 20 | |
 | Coverage | 90% lines and branches | 100%, 100% | |
-| Workload power | | partition 46.603 mW, block 195.091 mW | partition 39.630 mW, block 165.901 mW |
+| Workload power | | partition 46.353 mW, block 194.112 mW | partition 39.417 mW, block 165.067 mW |
 | Die area | the frozen outline | 10,993,698 um2 (top), 2,513,481 um2 (partition) | |
 
 Slack is sign-off's, with extracted parasitics and 5% OCV, worst over the modes where no
 mode is named. The top's own sign-off times the partitions through their Liberty views,
 so the flat figures come from the project's own script, which reads the same Liberty
 files as sign-off, the flow platform's copies of the kit's views at each corner, and both
-levels' extraction joined into one SPEF. runs/signoff.csv holds the run's figures of all
-four configurations.
+levels' extraction joined into one SPEF. The utilization figures come from the floorplan
+check in CI at 10fde9c, whose placement is S24's. runs/signoff.csv holds the run's
+figures of all four configurations.
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is release 2.0 with spare cells at both levels, so that a late fix can be
-made in metal only, and with the hand-off views timed on the cell libraries that
-sign-off reads. Its clean run is S22 and T27 at ac29e43, whose figures are above. Each
-partition holds 24 clusters and the top 7, each of 18 cells (a scan flop with reset,
-NAND2 and NOR2 twice, two inverters, a buffer, MUX2, XOR2, XNOR2, AOI21, OAI21, AOI22,
-a tie high, two diodes and the cluster's tie low), about 1.5% of each level's cell area
-(doc/spec.rst, Spare cells). The flow places them after global placement, near the
-logic by query, fixed and `dont_touch`, with every input on the cluster's tie, every
-output open and the spare flops clocked, reset and in the scan chains. Synthesis, the
-function, the ports, pins and pin order, the outline, the partition frame, the macro
-placement, the H-tree and the SRAM advance are release 2.0's, so 2.1 is a drop-in for
-2.0 at the block's boundary. Its cells, wires and timing are new, and integration must
-take every view again (doc/integration.rst). `signoff run --release` on the clean run's
-data printed `SIGNOFF PASS` for all four configurations (30 passed for each partition
-configuration, 31 for each top configuration). doc/release.rst gives every release.
-
-The commits after ac29e43 change documents, records and the project's flat timing, which
-now joins each net across a partition pin from both levels' extraction. Before, the
-flat check and the flat views timed the 502 nets across the partition pins, the clock
-feeds included, without their wires. The flat check and `make views` were run again at
-94dd612 on the clean run's databases and extraction, and passed. The flat rows above
-come from that run, and runs/release_2_1.rst gives both.
+Release 2.2 builds the in-flight table at 4 entries, the smallest accepted setting that
+holds the table's peak of three, where 8 left slots 3 to 7 unwritten. Each partition
+has 1,642 cells and 29,052 um2 of cell area fewer than in release 2.1. The ports, pins
+and pin order, the outline, the partition frame, the macro placement, the H-tree and the
+SRAM advance are release 2.1's, and both levels were laid out again from synthesis. The
+spare plan follows the smaller partition: 22 clusters, placed on centres that keep the
+farthest cell near (doc/spec.rst, Spare cells). The function at the ports is unchanged,
+and the bench passes its twelve runs as before. The clean run S24 and T29 at
+7db1ed2 signed off the partition at both grades, and the top failed on one antenna ratio
+(above), so release 2.2 is not signed off at the top. No ECO script or patch belongs to
+an earlier layout: the electrical ECO is a stage of the flow and runs on every layout,
+and release 1.2's gain ECO runs at its own commit (table below).
 
 Each release is rebuilt from its own commit, in a fresh clone with an empty build folder:
 
 | Release | Commit | Rebuild |
 | --- | --- | --- |
+| 2.2 (top not signed off) | 7db1ed2 | `git checkout 7db1ed2 && make signoff` |
 | 2.1 | ac29e43 | `git checkout ac29e43 && make signoff`; the flat timing with joined parasitics is in every later commit |
 | 2.0 | 4e25d01 | `git checkout 4e25d01 && make signoff` |
 | 1.2 | 8999c23 (clean run at e0ad78b) | `git checkout 8999c23 && make signoff` (release 1.1's databases, the ECO and both ECO sign-offs) |
@@ -116,7 +112,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's own tests and the occupancy search, `signoff run --only
+It runs the model's own tests and the occupancy search, which also fails when the
+RTL's in-flight table is larger than the smallest setting that holds the peak (and must
+fail on a copy at 5 entries), `signoff run --only
 lock,design,bench,coverage,mutants` of both 100 MHz configurations and `--only
 lock,design,bench` of both 85 MHz ones, the partition flow through placement at 10 ns
 with the floorplan, scan and spare cell check (which must also fail on the unstitched
@@ -174,14 +172,23 @@ doc/integration.rst names each file.
 
 ## Open items
 
+- The top is not signed off. Its `antenna` check fails on `in_data[69]` at a Metal2 ratio
+  of 209.65 against 200 (T29), at a hold delay cell in the corridor south of the placeable
+  block. The ECO's three rounds of antenna repair each added a diode that the legalizer
+  put 90 um away, so the violation stayed. A diode on free sites beside the gate is the
+  next fix to try.
+- The kit's antenna deck in its stricter form (`make antenna-strict`), which counts a
+  diode only where a lower metal joins it to the gate, marks four SRAM input pins inside
+  the partition (`A_BIST_ADDR[3]` 257.9, `A_ADDR[9]` 223.3, `A_DIN[39]` 208.9, `A_DIN[56]`
+  200.6, against 200) and the top's gate above. Sign-off's antenna check of the partition
+  passes. A trial of diodes beside the pins cleared the two `A_DIN` pins only, and
+  `A_BIST_ADDR[3]` reaches its gate through Metal3 inside the SRAM, where no diode outside
+  can join it lower (runs/release_2_2.rst).
 - The top's own logic fills 30% of its placeable block against 58%. Every layout at 58%
   overflowed global routing at the block's south edge, where the pin wires arrive, the
   port strip of T12 too (runs/closure.rst).
 - The top's `antenna` check does not cover wires that end on a partition's gates, since
-  the partition's abstract has no antenna figures. A diode stands beside every such pin,
-  and the stricter deck on the assembled GDS marks nothing in T27. The ECO stage repeats
-  its antenna repair while OpenROAD's check finds a violation (three rounds at most). A
-  net left after the third round would fail sign-off, not be mended.
+  the partition's abstract has no antenna figures. A diode stands beside every such pin.
 - Nothing checks the SRAM's own cycle time at 10 ns, for which its views give no figure
   (review R42).
 - The partition's constraints put 25 fF on every output, while the top's wires load some
@@ -189,14 +196,13 @@ doc/integration.rst names each file.
   real load through the partition's Liberty view and keeps more than 5 ns of setup
   there, but the partition's own output buffers were sized for the smaller load.
 - The metal-only fix script and its `[frozen]` sign-off configuration (review R43) come
-  with the first functional change.
+  with the first fix that spares serve.
 - The kit's own later release of the cell views (revision 0.1.4) reads long paths of
   small gates about 2.5% slower than the flow platform's copies (0.1.3) that sign-off,
   the flow, flat timing and the hand-off views read, since it widens every input pin's
-  capacitance range. `make views` prints the margin left with it: on the clean run's
-  data the block flat keeps +0.008 ns at 10 ns (+0.244 ns in sign-off) on the top's
-  path from `u_input_stage` to `u_bearing_map`, and the partition alone +0.229 ns
-  (+0.278 ns).
-- Detailed routing of the partition takes 1 h 47 min, where release 2.0's took 21 min.
-  In the pass after the flow's antenna repair one tile holds the router for 51 min, in
-  S21 and S22 alike. The router's log does not name the tile.
+  capacitance range. `make views` prints the margin left with it: on T29 and S24 the
+  block flat has -0.170 ns at 10 ns (+0.058 ns in sign-off) on the top's path from
+  `u_input_stage` to `u_bearing_map`, and the partition alone +0.131 ns (+0.243 ns). At
+  11.76 ns both keep more than 1.5 ns.
+- The top's worst path moves with its placement: +0.244, +0.158 and +0.058 ns at 10 ns in
+  T27, T28 and T29.
