@@ -58,7 +58,8 @@ antenna ratio of its own input net ``in_data[69]`` (209.65 against 200), and the
 stricter antenna deck failed on that gate and four SRAM input pins of the partition.
 Every other step passed. Release 2.2 is therefore not signed off at the top, and release
 2.1 stays the last release signed off at every level. ``signoff run --release`` was not
-run. The hand-off views of release 2.2 come from T29 and S24.
+run. The hand-off views of release 2.2 come from T29 and S24. Both misses stand in
+signoff/pending (``ssc_top*:antenna`` and ``antenna_strict``) beside ``top_utilization``.
 
 Release 2.1
 ===========

@@ -30,8 +30,10 @@ Metal2 ratio of 209.65 against 200, after the ECO's three rounds of antenna repa
 project's own checks, `antenna-strict` failed as well (four SRAM input pins inside the
 partition and the same top gate), and every other one passed. `make signoff` ended with
 status 2 after 5,914 s. Release 2.1 (commit ac29e43) stays the last release signed off at
-every level. One item stands in `signoff/pending`: the top's utilization (30% of its
-placeable block against 58%).
+every level. Three items stand in `signoff/pending`: the top's utilization (30% of its
+placeable block against 58%), the top's antenna ratio above, under which sign-off
+prints `SIGNOFF OPEN` for the top instead of `SIGNOFF FAIL`, and the stricter antenna
+deck.
 
 ## Targets and results
 
