@@ -5,15 +5,9 @@ load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_0_eco_slow.spef
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] eco_procs.tcl]
 
-# Nets that a level draws itself (DRAWN_NETS_TCL, the top's H-tree) stand as special
-# wiring while the routers run, and as ordinary wiring in the database written below.
-proc eco_drawn_nets {wiring} {
-  if {[env_var_exists_and_non_empty DRAWN_NETS_TCL]} {
-    set ::drawn_nets_wiring $wiring
-    source $::env(DRAWN_NETS_TCL)
-  }
-}
+# Nets that a level draws itself stand as special wiring while the routers run.
 eco_drawn_nets special
 
 # before
@@ -191,7 +185,15 @@ while {[check_antennas] && $antenna_rounds < 3} {
   incr antenna_rounds
 }
 puts "ECO: $antenna_rounds rounds of antenna repair"
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+set antenna_report $::env(REPORTS_DIR)/6_0_eco_antennas.log
+set diode_rounds 0
+while {$diode_rounds < 3 && [eco_check_antennas $antenna_report]} {
+  if {![eco_gate_diodes $antenna_report $route_args]} {
+    break
+  }
+  incr diode_rounds
+}
+puts "ECO: $diode_rounds rounds of diodes beside marked gates"
 eco_drawn_nets regular
 
 # fill and supplies

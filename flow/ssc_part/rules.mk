@@ -68,7 +68,9 @@ part-eco: part-final
 	$(MAKE) --no-print-directory $(PART_ECO_RESULTS)/6_final.gds
 
 $(PART_ECO_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb $(PART_REPO)/flow/common/eco.tcl \
-  $(PART_REPO)/flow/common/eco_extract.tcl $(PART_REPO)/flow/common/eco.mk
+  $(PART_REPO)/flow/common/eco_extract.tcl $(PART_REPO)/flow/common/eco.mk \
+  $(PART_REPO)/flow/common/eco_procs.tcl $(PART_REPO)/flow/common/eco_reroute.tcl \
+  $(PART_REPO)/flow/common/split_nets.py
 	$(call eco_stage,$(PART_RESULTS),$(PART_ECO_RESULTS),$(PART_ECO_ORFS),$(PART_REPO))
 
 # Views of the routed block after its ECO, for the top, in build/ssc_part/abstract. Each

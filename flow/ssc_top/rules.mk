@@ -98,7 +98,9 @@ top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_REPO)/flow/common/eco.tcl \
-  $(TOP_REPO)/flow/common/eco_extract.tcl $(TOP_REPO)/flow/common/eco.mk
+  $(TOP_REPO)/flow/common/eco_extract.tcl $(TOP_REPO)/flow/common/eco.mk \
+  $(TOP_REPO)/flow/common/eco_procs.tcl $(TOP_REPO)/flow/common/eco_reroute.tcl \
+  $(TOP_REPO)/flow/common/split_nets.py
 	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_ORFS),$(TOP_REPO))
 
 # picture of the assembled top after the ECO: partitions, SRAMs, spine, clock H-tree and pins
