@@ -146,7 +146,7 @@ cover each one.
      - The peak table occupancy is 3, and ``INFLIGHT_ENTRIES`` at 8 left slots 3 to 7 unwritten, about 220 cells each in every partition.
      - medium
      - Fixed: ``INFLIGHT_ENTRIES`` is 4, the smallest accepted setting that holds the peak. Slot 3 is still never written, since no setting below 4 is accepted, and is listed among the mutant survivors.
-     - ``make model-test``, whose occupancy search fails when the RTL default is above that setting, ``tests/entries/run.sh`` at 4 and 8, and the clean run S24 and T29 (runs/release_2_2.rst)
+     - ``make model-test``, whose occupancy search fails when the RTL default is above that setting, ``tests/entries/run.sh`` at 4 and 8, and the clean runs S24 and T29 (runs/release_2_2.rst) and S25 and T30 (runs/release_2_3.rst)
    * - R17
      - The spine's placeable area is a central block, so the H-tree's root buffer at the south edge and the tap buffers beside each partition's clock pin fall in placement-blocked corridors.
      - medium

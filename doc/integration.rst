@@ -6,12 +6,13 @@ Mousebird-SSC is delivered as one hard block, ``ssc_top``, with its four partiti
 ``ssc_part`` and their 16 SRAMs inside. It is built in IHP SG13G2 on all seven metal
 layers, Metal1 to TopMetal2, and runs on one clock, ``clk``, at 10.0 ns in the 100 MHz
 grade or at 11.76 ns in the 85 MHz bin, on the same layout. The figures here come from
-the clean run of release 2.2, T29 (top) on S24 (partition), unless a row names another
-run. The partition is signed off at both grades. The top is not: its sign-off fails the
-antenna ratio of one input net (README, Open items). Release 2.2 is a drop-in for
-release 2.1: ports, pins, pin order, outline and the clock and supply pins are
-unchanged. Its partitions hold a smaller in-flight table, and every cell, wire and
-timing figure is new, so integration must take every view again (Views).
+the clean run of release 2.3, T30 (top) on S25 (partition), unless a row names another
+run. Both levels are signed off at both grades. Release 2.3 is a drop-in for release 2.2:
+the partition is the same layout, and the top differs by two antenna diodes that its ECO
+placed and two nets routed again, so the top's views must be taken again (Views). Against
+release 2.1, ports, pins, pin order, outline and the clock and supply pins are unchanged,
+the partitions hold a smaller in-flight table, and every cell, wire and timing figure is
+new.
 
 Outline and abutment
 ====================
@@ -89,7 +90,7 @@ pass over the block. Inside, the stripes meet each partition's TopMetal1 stripes
 spine's TopMetal1 straps through vias.
 
 Sign-off's power run gives 194.1 mW for the whole block at the typical corner in the
-bench workload at 100 MHz (T29, with each partition at its S24 figure of 46.4 mW), about
+bench workload at 100 MHz (T30, with each partition at its S25 figure of 46.4 mW), about
 162 mA per rail at 1.2 V, and 165.1 mW at 85 MHz.
 
 The static drop is limited to 3% per rail. The block's own grid takes 0.16% of it on
@@ -109,16 +110,16 @@ Clock
 and the chip must reach it on TopMetal1. The block's constraints put no source latency
 on ``clk``. They time the block from its pin and count the port delays from the mean
 clock arrival at the block's registers. The chip's tree should therefore clock the
-neighbours' registers when the block's registers see ``clk``. Flat timing of T29 on S24,
+neighbours' registers when the block's registers see ``clk``. Flat timing of T30 on S25,
 with joined parasitics, gives the figures below over all 8,923 flip-flops. The
 partition's registers arrive 1.730 ns after its own ``clk`` pin on average at the slow
-corner (measured on S24 when its views were written).
+corner (measured on S25 when its views were written).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Figure, T29 flat
+   * - Figure, T30 flat
      - Slow
      - Fast
    * - Arrival at the four partition taps
@@ -217,7 +218,7 @@ runs from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses a level boundary.
      - 22.2 us
 
 A full load therefore takes 1,005 shift cycles. The chain lengths are those of the
-flow's scan reports of S24 and T29, spare flops included.
+flow's scan reports of S25 and T30, spare flops included.
 
 Views
 =====
@@ -274,10 +275,13 @@ both levels, and lists each file with its size in ``MANIFEST.txt``.
      - 1.32 V, -40 C
      - hold. The SRAM's view is the kit's only fast one, at -55 C.
 
-Release 2.2 synthesized, placed and routed both levels again, so integration must take
-again every file above: both GDS files and the assembled one, both LEFs (pins and
-outline unchanged, obstructions new), the Liberty views of both levels at all three corners, both netlists,
-the SPEF of both levels and the SDC. The SDC views come in one set for each grade,
+Release 2.2 synthesized, placed and routed both levels again, so integration of that
+release took again every file above. Release 2.3 changes only the top's ECO, so against
+2.2 the top's files are new: its GDS and the assembled one, its LEF (pins and outline
+unchanged), its Liberty views at all three corners, its netlist and SPEF, and the flat
+reports. The partition's files of S25 are S24's: the LEF, the Liberty views and the
+netlist are the same bytes, and the GDS and the SPEF differ only in their date stamps
+(the same geometry in a comparison by KLayout, one SPEF line). The SDC views come in one set for each grade,
 ``sdc/100mhz/`` at 10.0 ns in ``func`` and ``bist`` and ``sdc/85mhz/`` at 11.76 ns, the
 period that ``signoff/ssc_top.toml`` signs off. Both sets are written on the same
 netlists, because the grades share one layout. The block's Liberty views and the flat
@@ -294,7 +298,7 @@ slower, since it widens every input pin's capacitance range by about 10% either 
 ``reports/library_margin.txt`` gives the worst setup slack of each level with it at the
 slow corner, in ``func`` and ``bist`` at both periods. It is a figure for planning a
 move to that release, not a check, and a negative one does not fail ``make views``. On
-the clean run's data (S24, T29):
+the clean run's data (S25, T30):
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +323,8 @@ the clean run's data (S24, T29):
 The block's worst path is the top's own, from ``u_input_stage`` to ``u_bearing_map``,
 about 30 stages of small gates. With 0.1.4 it misses by 0.170 ns at 10 ns on two
 endpoints, and a move to that release would have to recover it. Its slack in sign-off
-moves with the top's placement (+0.244, +0.158 and +0.058 ns in T27, T28 and T29).
+moves with the top's placement (+0.244, +0.158 and +0.058 ns in T27, T28 and T29; T30
+is T29's placement).
 
 The Liberty views give one delay per arc, taken from the late paths, so they overstate
 the earliest outputs. In T9 a merge output left a partition 0.55 ns before its view's
@@ -366,7 +371,7 @@ own mean register clock arrival. The grade files set them (specification, Speed 
      - 6.5 ns
 
 Inside is the period less the setup uncertainty of 0.35 ns and the budget. In shift the
-period is 50 ns. Flat timing of T29 on S24 at 10 ns, with joined parasitics, gives these
+period is 50 ns. Flat timing of T30 on S25 at 10 ns, with joined parasitics, gives these
 worst slacks per interface over all four partitions
 (``build/views/reports/crossings_summary.txt`` of the clean run):
 
@@ -402,7 +407,7 @@ worst slacks per interface over all four partitions
    * - ``xa_in`` from the seam registers
      - func
      - +6.231
-     - +1.936
+     - +1.935
      - +0.605
    * - merge, partition to top
      - func
@@ -674,12 +679,10 @@ Not checked
 * The top's utilization target stays open in ``signoff/pending``. The top's own logic
   fills 30% of the spine's placeable block against the 58% target, because every layout
   at 58% overflowed global routing at the block's south edge, where the pin wires arrive.
-* The top's sign-off fails its antenna check on one input net, ``in_data[69]``, at a
-  Metal2 ratio of 209.65 against 200 at a hold delay cell (T29), so the block is not
-  signed off. The check does not cover wires that end on a partition's gates, because
+* The top's antenna check does not cover wires that end on a partition's gates, because
   the partition's abstract has no antenna figures, and a diode stands beside every such
-  pin instead. The kit's stricter antenna deck marks that gate and four SRAM input pins
-  inside the partition in the assembled GDS of T29 (README, Open items).
+  pin instead. The kit's stricter antenna deck marks four SRAM input pins inside the
+  partition in the assembled GDS of T30 (README, Open items).
 * DRC inside the partitions is judged at the partition's own sign-off, since they are
   black boxes at the top. The abutment with the two neighbours has not been checked,
   because no layout of them is in the repository.

@@ -15,6 +15,9 @@ folder, by ``make signoff``. Files that a release names and that main no longer 
    * - Release
      - Commit to check out
      - Clean run, at commit
+   * - 2.3
+     - 51ef3d4
+     - S25 and T30, at 51ef3d4
    * - 2.2 (top not signed off)
      - 7db1ed2
      - S24 and T29, at 7db1ed2
@@ -38,6 +41,33 @@ Since 1.2 the RTL and bench on main hold release 1.2's function: ``eco/gain/rtl.
 and ``eco/gain/tests.patch`` were applied to ``rtl/`` and ``tb/`` byte for byte, and the
 ECO's script and configurations left main.
 
+Release 2.3
+===========
+
+Release 2.3 is release 2.2's design with one change to the electrical ECO of both levels
+(``flow/common/eco_procs.tcl``, commit 0c35575). After the ECO's rounds of antenna
+repair, each gate that the check still marks, other than a diode, gets a diode on the
+free site nearest to its pin, and its net is routed again; the rerouting of split nets
+does the same. ``repair_antennas`` had placed its diodes beside an earlier diode on the
+net, 90.72 um from the gate, which left release 2.2's top failing on ``in_data[69]``. The
+rerouting of split nets also holds the top's drawn H-tree as special wiring and takes
+the fillers out before any antenna repair, two faults that a trial on release 2.2's top
+showed. The top's antenna row left signoff/pending (commit 51ef3d4).
+
+Release 2.3 is commit 51ef3d4. The clean ``make signoff`` run on an empty build folder of
+a fresh clone of that commit (S25 for the partition, T30 for the top, recorded in
+runs/release_2_3.rst) ended with status 2 after 4,538 s. All four configurations printed
+``SIGNOFF PASS``, 29 passed for each partition configuration and 30 for each top
+configuration. Of the project's own checks only the stricter antenna deck failed, on the
+same four SRAM input pins of the partition as in S24 (``antenna_strict`` in
+signoff/pending); the top's gate is no longer marked. The partition's databases are
+S24's, and the top's are T29's up to the ECO, which added two diodes and routed their
+nets again.
+
+Release 2.3 is a drop-in for 2.2. Integration takes again the top's files: its GDS and
+the assembled one, its LEF, its Liberty views, netlist and SPEF, and the flat reports.
+The partition's files are 2.2's in content (doc/integration.rst, Views).
+
 Release 2.2
 ===========
 
@@ -56,10 +86,10 @@ runs/release_2_2.rst) ended with status 2 after 5,914 s. The partition printed
 ``SIGNOFF PASS`` at both grades. The top printed ``SIGNOFF FAIL`` at both grades, on one
 antenna ratio of its own input net ``in_data[69]`` (209.65 against 200), and the
 stricter antenna deck failed on that gate and four SRAM input pins of the partition.
-Every other step passed. Release 2.2 is therefore not signed off at the top, and release
-2.1 stays the last release signed off at every level. ``signoff run --release`` was not
-run. The hand-off views of release 2.2 come from T29 and S24. Both misses stand in
-signoff/pending (``ssc_top*:antenna`` and ``antenna_strict``) beside ``top_utilization``.
+Every other step passed. Release 2.2 is therefore not signed off at the top.
+``signoff run --release`` was not run. The hand-off views of release 2.2 come from T29
+and S24. Its two misses stood in signoff/pending as ``ssc_top*:antenna``, which release
+2.3 removed, and ``antenna_strict``, which stays.
 
 Release 2.1
 ===========

@@ -1339,8 +1339,8 @@ The amount is about 1.5% of each level's standard-cell area, counted on the logi
 the flop of a cluster (195.96 um²). The top had 96,662 um² in release 2.0 (run T22), so
 1.5% is 1,450 um² or 7 clusters. The partition with its 4-entry table has 292,826 um²
 laid out (run S24), so 1.5% is 4,392 um² or 22 clusters. With the ties and diodes the
-22 clusters take 4,710 um² (1.61%) and the 7 take 1,499 um² (1.52% of T29's
-98,907 um²).
+22 clusters take 4,710 um² (1.61%) and the 7 take 1,499 um² (1.52% of T30's
+98,917 um²).
 
 The partition's logic lies in the band and the column, whose rows cover 490,345 um².
 Spread evenly, each of the 22 clusters serves 22,288 um², a square of 149 um, whose
@@ -1369,7 +1369,7 @@ x - y) a Manhattan distance is the larger of the two differences, so that point 
 middle of the cells' bounding box there. At the top it moves to their mean. The cells
 that the flow later moves out of the placeable block count at its edge in the search,
 and the mean, which leans towards the dense south end, keeps them nearer (210.2 um in
-T29) than the minimax point (263.4 um in T28). The clusters are
+T29 and T30) than the minimax point (263.4 um in T28). The clusters are
 numbered from the south-west, in 100 um bands from south to north. The cells of each
 cluster go as one block of three rows on the free sites nearest its centre, clear of
 blockages and fixed cells, and are placed FIRM, so that detailed placement, repair and
@@ -1445,7 +1445,7 @@ Sizes
 =====
 
 The size is that of the RTL as the flow synthesizes it, with ``INFLIGHT_ENTRIES`` at 4.
-The figures are sign-off's of runs S24 and T29 and count scan flops as plain ones,
+The figures are sign-off's of runs S25 and T30 and count scan flops as plain ones,
 since scan is inserted at the floorplan.
 
 .. list-table::

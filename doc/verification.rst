@@ -101,8 +101,11 @@ From ``signoff run --only lock,design,bench,coverage,mutants`` of ``ssc_top_100m
 
 The bars are 85% and 70%. The bench passes in all twelve runs at both levels, and the
 runs take about 12 s together after the build.
-The clean run's sign-off (S24 and T29) gave the same coverage and mutant counts, and the
-bench passed on the final netlists in ``gatesim`` at both levels and both grades.
+The clean run's sign-off (S25 and T30, release 2.3) gave the same coverage at both
+levels and grades, the partition's mutant counts above at both grades, and the top 29 of
+30 in the general draw at both grades (one proved equivalent, two set aside and redrawn)
+and 19 of 20 in control logic. The bench passed on the final netlists in ``gatesim`` at
+both levels and both grades.
 
 Surviving mutants
 =================

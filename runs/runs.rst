@@ -621,3 +621,23 @@ modes and corners.
      - 0
      - 98,907
      - 7db1ed2
+   * - S25
+     - ssc_part
+     - clean make signoff at 51ef3d4 (release 2.3); the same databases as S24; sign-off passes at 10 ns and 11.76 ns; the strict antenna deck marks the same four SRAM input pins
+     - +0.243
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 292,826
+     - 51ef3d4
+   * - T30
+     - ssc_top
+     - the same clean run, top on S25's views; T29's databases up to the ECO, whose new step placed diodes beside ``hold1897/A`` and ``input833/A``; sign-off passes at 10 ns and 11.76 ns
+     - +0.058
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 98,917
+     - 51ef3d4

@@ -47,7 +47,7 @@ ssc_part_gain_eco,wire_length_um,1.2698e+06
 ssc_top,bench_cycles,4073
 ssc_top,bench_latency_cycles,10
 ssc_top,bench_sweep_cycles,33
-ssc_top,cell_area_um2,98906.6
+ssc_top,cell_area_um2,98917.5
 ssc_top,core_area_um2,1.09622e+07
 ssc_top,die_area_um2,1.09937e+07
 ssc_top,excepted_endpoints,16
@@ -55,15 +55,15 @@ ssc_top,exceptions,11
 ssc_top,hold_slack_ns,0.137709
 ssc_top,max_delays_ns,11.76
 ssc_top,period_ns,11.76
-ssc_top,power_mw,165.067
+ssc_top,power_mw,165.066
 ssc_top,setup_slack_ns,1.81785
 ssc_top,synth_cells,2754
 ssc_top,timed_endpoints,7509
-ssc_top,wire_length_um,934764
+ssc_top,wire_length_um,934903
 ssc_top_100mhz,bench_cycles,4073
 ssc_top_100mhz,bench_latency_cycles,10
 ssc_top_100mhz,bench_sweep_cycles,33
-ssc_top_100mhz,cell_area_um2,98906.6
+ssc_top_100mhz,cell_area_um2,98917.5
 ssc_top_100mhz,core_area_um2,1.09622e+07
 ssc_top_100mhz,die_area_um2,1.09937e+07
 ssc_top_100mhz,excepted_endpoints,16
@@ -71,11 +71,11 @@ ssc_top_100mhz,exceptions,11
 ssc_top_100mhz,hold_slack_ns,0.137709
 ssc_top_100mhz,max_delays_ns,10
 ssc_top_100mhz,period_ns,10
-ssc_top_100mhz,power_mw,194.112
-ssc_top_100mhz,setup_slack_ns,0.057849
+ssc_top_100mhz,power_mw,194.11
+ssc_top_100mhz,setup_slack_ns,0.057852
 ssc_top_100mhz,synth_cells,2754
 ssc_top_100mhz,timed_endpoints,7509
-ssc_top_100mhz,wire_length_um,934764
+ssc_top_100mhz,wire_length_um,934903
 ssc_top_gain_eco,bench_cycles,4073
 ssc_top_gain_eco,bench_latency_cycles,10
 ssc_top_gain_eco,bench_sweep_cycles,33

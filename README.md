@@ -19,25 +19,20 @@ names its reason (a report, a review finding or a failing test) in its commit. T
 main holds release 1.2's function (one gain set per partition) with the in-flight table
 at 4 entries.
 
-**Main is not signed off at the top.** Every figure below comes from one clean `make
-signoff` run on an empty build folder of a fresh clone of commit 7db1ed2: run S24 for
-the partition and T29 for the top (runs/release_2_2.rst). Both levels were laid out at
-10 ns, and the same databases and GDS were signed off four times. The `signoff` command
-printed `SIGNOFF PASS ssc_part_100mhz` and `SIGNOFF PASS ssc_part` with 29 passed each.
-It printed `SIGNOFF FAIL` for `ssc_top_100mhz` and `ssc_top`, with 29 passed and one
-failed, `antenna`: the top's input net `in_data[69]` reaches a hold delay cell at a
-Metal2 ratio of 209.65 against 200, after the ECO's three rounds of antenna repair. Of the
-project's own checks, `antenna-strict` failed as well (four SRAM input pins inside the
-partition and the same top gate), and every other one passed. `make signoff` ended with
-status 2 after 5,914 s. Release 2.1 (commit ac29e43) stays the last release signed off at
-every level. Three items stand in `signoff/pending`: the top's utilization (30% of its
-placeable block against 58%), the top's antenna ratio above, under which sign-off
-prints `SIGNOFF OPEN` for the top instead of `SIGNOFF FAIL`, and the stricter antenna
-deck.
+Every figure below comes from one clean `make signoff` run on an empty build folder of a
+fresh clone of commit 51ef3d4, release 2.3: run S25 for the partition and T30 for the top
+(runs/release_2_3.rst). Both levels were laid out at 10 ns, and the same databases and
+GDS were signed off four times. The `signoff` command printed `SIGNOFF PASS` for all
+four configurations: `ssc_part_100mhz` and `ssc_part` with 29 passed each,
+`ssc_top_100mhz` and `ssc_top` with 30 passed each. Of the project's own checks,
+`antenna-strict` failed on four SRAM input pins inside the partition, and every other one
+passed, so `make signoff` ended with status 2 after 4,538 s. Two items stand in
+`signoff/pending`: the top's utilization (30% of its placeable block against 58%) and
+the stricter antenna deck.
 
 ## Targets and results
 
-| Target | Limit | 100 MHz grade (S24, T29) | 85 MHz bin, same layout |
+| Target | Limit | 100 MHz grade (S25, T30) | 85 MHz bin, same layout |
 | --- | --- | --- | --- |
 | Period in `func` and `bist` | 10.0 ns, 11.76 ns | 10.0 ns | 11.76 ns |
 | Setup, slow corner, 5% OCV, extracted | WNS >= 0 | partition +0.243 ns, top +0.058 ns | partition +1.534 ns, top +1.818 ns |
@@ -62,12 +57,12 @@ deck.
 | Grid current | within the LEF's DC limits | worst segment at 20% of its limit | |
 | TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide | no line wider than 5 um | |
 | DRC, LVS | clean | clean at both levels | |
-| Antennas | clean | partition clean; top fails on one net (`in_data[69]`, 209.65 against 200, open); the stricter deck marks that gate and four SRAM input pins in the partition (open) | |
+| Antennas | clean | clean at both levels; the stricter deck marks four SRAM input pins in the partition (open) | |
 | Scan chains | ten chains shift in order | all ten on the final netlists (partition chains of 1,004 and 1,005 flops, top 443 and 444, spare flops included) | |
 | Control outputs after reset | never unknown | none unknown, RTL and final netlists | |
-| Bench mutants | sign-off's bars | partition 27 of 30 and 15 of 20 in control logic, top 28 of 30 and 19 of 20 | |
+| Bench mutants | sign-off's bars | partition 27 of 30 and 15 of 20 in control logic, top 29 of 30 and 19 of 20 | the same |
 | Coverage | 90% lines and branches | 100%, 100% | |
-| Workload power | | partition 46.353 mW, block 194.112 mW | partition 39.417 mW, block 165.067 mW |
+| Workload power | | partition 46.353 mW, block 194.110 mW | partition 39.417 mW, block 165.066 mW |
 | Die area | the frozen outline | 10,993,698 um2 (top), 2,513,481 um2 (partition) | |
 
 Slack is sign-off's, with extracted parasitics and 5% OCV, worst over the modes where no
@@ -75,28 +70,33 @@ mode is named. The top's own sign-off times the partitions through their Liberty
 so the flat figures come from the project's own script, which reads the same Liberty
 files as sign-off, the flow platform's copies of the kit's views at each corner, and both
 levels' extraction joined into one SPEF. The utilization figures come from the floorplan
-check in CI at 10fde9c, whose placement is S24's. runs/signoff.csv holds the run's
-figures of all four configurations.
+check in CI at 10fde9c, whose placement is S25's (S23, S24 and S25 share their
+databases). runs/signoff.csv holds the run's figures of all four configurations.
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 builds the in-flight table at 4 entries, the smallest accepted setting that
+Release 2.3 builds the in-flight table at 4 entries, the smallest accepted setting that
 holds the table's peak of three, where 8 left slots 3 to 7 unwritten. Each partition
 has 1,642 cells and 29,052 um2 of cell area fewer than in release 2.1. The ports, pins
 and pin order, the outline, the partition frame, the macro placement, the H-tree and the
-SRAM advance are release 2.1's, and both levels were laid out again from synthesis. The
-spare plan follows the smaller partition: 22 clusters, placed on centres that keep the
-farthest cell near (doc/spec.rst, Spare cells). The function at the ports is unchanged,
-and the bench passes its twelve runs as before. The clean run S24 and T29 at
-7db1ed2 signed off the partition at both grades, and the top failed on one antenna ratio
-(above), so release 2.2 is not signed off at the top. No ECO script or patch belongs to
-an earlier layout: the electrical ECO is a stage of the flow and runs on every layout,
-and release 1.2's gain ECO runs at its own commit (table below).
+SRAM advance are release 2.1's. The spare plan follows the smaller partition: 22
+clusters, placed on centres that keep the farthest cell near (doc/spec.rst, Spare
+cells). The function at the ports is unchanged, and the bench passes its twelve runs as
+before. Release 2.2 (7db1ed2) had the same design, and its top failed sign-off on one
+antenna ratio (`in_data[69]`, 209.65 against 200), since the ECO's `repair_antennas` put
+its diodes beside an earlier diode 90.72 um from the gate. Release 2.3 adds one step to
+the electrical ECO of both levels: each gate that the check still marks gets a diode on
+the free site nearest to its pin, and its net is routed again
+(`flow/common/eco_procs.tcl`). In T30 it placed two diodes at the top and none in the
+partition, whose databases are release 2.2's. No ECO script or patch belongs to an
+earlier layout: the electrical ECO is a stage of the flow and runs on every layout, and
+release 1.2's gain ECO runs at its own commit (table below).
 
 Each release is rebuilt from its own commit, in a fresh clone with an empty build folder:
 
 | Release | Commit | Rebuild |
 | --- | --- | --- |
+| 2.3 | 51ef3d4 | `git checkout 51ef3d4 && make signoff` |
 | 2.2 (top not signed off) | 7db1ed2 | `git checkout 7db1ed2 && make signoff` |
 | 2.1 | ac29e43 | `git checkout ac29e43 && make signoff`; the flat timing with joined parasitics is in every later commit |
 | 2.0 | 4e25d01 | `git checkout 4e25d01 && make signoff` |
@@ -174,18 +174,15 @@ doc/integration.rst names each file.
 
 ## Open items
 
-- The top is not signed off. Its `antenna` check fails on `in_data[69]` at a Metal2 ratio
-  of 209.65 against 200 (T29), at a hold delay cell in the corridor south of the placeable
-  block. The ECO's three rounds of antenna repair each added a diode that the legalizer
-  put 90 um away, so the violation stayed. A diode on free sites beside the gate is the
-  next fix to try.
 - The kit's antenna deck in its stricter form (`make antenna-strict`), which counts a
   diode only where a lower metal joins it to the gate, marks four SRAM input pins inside
   the partition (`A_BIST_ADDR[3]` 257.9, `A_ADDR[9]` 223.3, `A_DIN[39]` 208.9, `A_DIN[56]`
-  200.6, against 200) and the top's gate above. Sign-off's antenna check of the partition
-  passes. A trial of diodes beside the pins cleared the two `A_DIN` pins only, and
-  `A_BIST_ADDR[3]` reaches its gate through Metal3 inside the SRAM, where no diode outside
-  can join it lower (runs/release_2_2.rst).
+  200.6, against 200; S25 and T30). Sign-off's antenna check passes at both levels.
+  Trials on the partition: removing the partition's wiring of the first two nets left
+  their ratios unchanged, which points to the SRAM's own metal; diodes beside the pins
+  cleared the two `A_DIN` pins, while the other two stayed with their diodes joined
+  through Metal3 or Metal4, and the results fit a deck that needs them joined in Metal2
+  alone (runs/release_2_3.rst).
 - The top's own logic fills 30% of its placeable block against 58%. Every layout at 58%
   overflowed global routing at the block's south edge, where the pin wires arrive, the
   port strip of T12 too (runs/closure.rst).
@@ -202,9 +199,9 @@ doc/integration.rst names each file.
 - The kit's own later release of the cell views (revision 0.1.4) reads long paths of
   small gates about 2.5% slower than the flow platform's copies (0.1.3) that sign-off,
   the flow, flat timing and the hand-off views read, since it widens every input pin's
-  capacitance range. `make views` prints the margin left with it: on T29 and S24 the
+  capacitance range. `make views` prints the margin left with it: on T30 and S25 the
   block flat has -0.170 ns at 10 ns (+0.058 ns in sign-off) on the top's path from
   `u_input_stage` to `u_bearing_map`, and the partition alone +0.131 ns (+0.243 ns). At
   11.76 ns both keep more than 1.5 ns.
 - The top's worst path moves with its placement: +0.244, +0.158 and +0.058 ns at 10 ns in
-  T27, T28 and T29.
+  T27, T28 and T29 (T30 has T29's placement).
