@@ -60,9 +60,13 @@ runs/release_2_3.rst) ended with status 2 after 4,538 s. All four configurations
 ``SIGNOFF PASS``, 29 passed for each partition configuration and 30 for each top
 configuration. Of the project's own checks only the stricter antenna deck failed, on the
 same four SRAM input pins of the partition as in S24 (``antenna_strict`` in
-signoff/pending); the top's gate is no longer marked. The partition's databases are
-S24's, and the top's are T29's up to the ECO, which added two diodes and routed their
-nets again.
+signoff/pending); the top's gate is no longer marked. In release 2.1 (S22 and T27) the
+same deck passed, so the marks follow the routing of those nets. The partition's
+databases are S24's, and the top's are T29's up to the ECO, which added two diodes and
+routed their nets again. ``signoff run --release`` then ran on the clean run's data,
+each configuration into a folder of its own, and printed ``SIGNOFF PASS`` in all four:
+30 passed for each partition configuration and 31 for each top configuration (the
+release run also counts the ``record`` item).
 
 Release 2.3 is a drop-in for 2.2. Integration takes again the top's files: its GDS and
 the assembled one, its LEF, its Liberty views, netlist and SPEF, and the flat reports.

@@ -155,3 +155,9 @@ spare cells and distances, chain lengths (1,004 and 1,005 flops in the partition
 and 444 at the top), the clock reports of both levels, the partition's mutants (27 of 30
 and 15 of 20) and coverage (100%). The top's worst path is still its own, from
 ``u_input_stage.beat_data[17]`` into ``u_bearing_map.step_q[15]``, at +0.058 ns.
+
+``signoff run --release`` then ran on the clean run's data, each configuration into a
+folder of its own, and printed ``SIGNOFF PASS`` in all four: ``ssc_part_100mhz`` and
+``ssc_part`` with 30 passed, ``ssc_top_100mhz`` and ``ssc_top`` with 31 passed. The
+release run also counts the ``record`` item, which compares the figures with
+runs/signoff.csv.

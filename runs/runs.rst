@@ -633,7 +633,7 @@ modes and corners.
      - 51ef3d4
    * - T30
      - ssc_top
-     - the same clean run, top on S25's views; T29's databases up to the ECO, whose new step placed diodes beside ``hold1897/A`` and ``input833/A``; sign-off passes at 10 ns and 11.76 ns
+     - the same clean run, top on S25's views; T29's databases up to the ECO, whose new step placed diodes beside ``hold1897/A`` and ``input833/A``; sign-off passes at 10 ns and 11.76 ns, and ``signoff run --release`` in all four configurations; release 2.3
      - +0.058
      - 0
      - +0.138

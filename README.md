@@ -26,7 +26,9 @@ GDS were signed off four times. The `signoff` command printed `SIGNOFF PASS` for
 four configurations: `ssc_part_100mhz` and `ssc_part` with 29 passed each,
 `ssc_top_100mhz` and `ssc_top` with 30 passed each. Of the project's own checks,
 `antenna-strict` failed on four SRAM input pins inside the partition, and every other one
-passed, so `make signoff` ended with status 2 after 4,538 s. Two items stand in
+passed, so `make signoff` ended with status 2 after 4,538 s. `signoff run --release` on
+the run's data then printed `SIGNOFF PASS` in all four configurations (30 and 31
+passed). Two items stand in
 `signoff/pending`: the top's utilization (30% of its placeable block against 58%) and
 the stricter antenna deck.
 
