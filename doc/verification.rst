@@ -251,8 +251,8 @@ are in runs/closure.rst.
      - a copy of the final partition that ``tests/spares/make_case.py`` writes, with one
        spare gate driving another and one spare flop a size larger
    * - ``antenna-strict``
-     - the kit's antenna deck in the stricter form on the assembled GDS, every marked
-       gate a miss
+     - the kit's antenna deck in the stricter form on the partition's GDS and on the
+       assembled GDS, every marked gate a miss
      - T11's assembled GDS (two gates, 211.9 and 200.4)
    * - ``views``
      - every hand-off view written and not empty, the assembled GDS with one top cell,

@@ -104,18 +104,22 @@ tm2-check:
 	$(PYTHON_EXE) $(CHECKS_REPO)/tests/tm2/tm2_spacing.py --gds $(TM2_GDS) --top ssc_top
 
 # The kit's antenna deck in the stricter form of OpenROAD's IHP notes, which counts a
-# diode only where a lower metal joins it, on the assembled GDS. The deck is made at run
-# time from the kit's own. The partition's earlier GDS, whose two gates it marks, is the
-# bad input it was seen to fail on.
-ANTENNA_GDS ?= $(TM2_GDS)
-ANTENNA_TOP ?= ssc_top
+# diode only where a lower metal joins it, on the partition's GDS and on the assembled
+# GDS, side by side. The deck is made at run time from the kit's own. The partition's
+# earlier GDS, whose two gates it marks, is the bad input it was seen to fail on.
+ANTENNA_CASES ?= $(PART_ECO_RESULTS)/6_final.gds:ssc_part $(TM2_GDS):ssc_top
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 antenna-strict:
 	mkdir -p $(CHECKS_BUILD)/antenna
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(CHECKS_BUILD)/antenna/strict.drc
-	rm -f $(CHECKS_BUILD)/antenna/antenna.lyrdb
-	$(PART_KLAYOUT) -b -r $(CHECKS_BUILD)/antenna/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_TOP) \
-	  -rd report=$(CHECKS_BUILD)/antenna/antenna.lyrdb > $(CHECKS_BUILD)/antenna/run.log 2>&1
-	python3 $(CHECKS_REPO)/tests/antenna/judge.py $(CHECKS_BUILD)/antenna/antenna.lyrdb
+	for case in $(ANTENNA_CASES); do \
+	  top=$${case##*:}; rm -f $(CHECKS_BUILD)/antenna/$$top.lyrdb; \
+	  $(PART_KLAYOUT) -b -r $(CHECKS_BUILD)/antenna/strict.drc -rd input=$${case%:*} -rd topcell=$$top \
+	    -rd report=$(CHECKS_BUILD)/antenna/$$top.lyrdb > $(CHECKS_BUILD)/antenna/$$top.log 2>&1 & \
+	done; wait
+	status=0; for case in $(ANTENNA_CASES); do \
+	  top=$${case##*:}; echo "$$top:"; \
+	  python3 $(CHECKS_REPO)/tests/antenna/judge.py $(CHECKS_BUILD)/antenna/$$top.lyrdb || status=1; \
+	done; exit $$status

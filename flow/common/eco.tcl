@@ -185,6 +185,7 @@ while {[check_antennas] && $antenna_rounds < 3} {
   incr antenna_rounds
 }
 puts "ECO: $antenna_rounds rounds of antenna repair"
+eco_near_limit_diodes $::env(REPORTS_DIR)/6_0_eco_antennas_near.log $route_args
 set antenna_report $::env(REPORTS_DIR)/6_0_eco_antennas.log
 set diode_rounds 0
 while {$diode_rounds < 3 && [eco_check_antennas $antenna_report]} {

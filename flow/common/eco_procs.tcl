@@ -22,17 +22,21 @@ proc eco_drawn_nets {wiring} {
 # fills them again.
 
 # The gates that the check's report marks: "Pin: INST/TERM (MASTER)" heads each gate's
-# figures, and a figure over its limit ends in "(VIOLATED)".
-proc eco_antenna_gates {report} {
+# figures, and a figure over its limit ends in "(VIOLATED)". Given a fraction, the gates
+# of a verbose report whose cumulative area ratio reaches that fraction of its limit
+# count too.
+proc eco_antenna_gates {report {near 0}} {
   set block [ord::get_db_block]
   set stream [open $report]
   set lines [split [read $stream] "\n"]
   close $stream
   set gates [dict create]
   set pin ""
+  set cumulative ""
   foreach line $lines {
     if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)\s*$} $line -> name master]} {
       set pin $name
+      set cumulative ""
       continue
     }
     if {[regexp {^\s*Pin:} $line]} {
@@ -44,6 +48,19 @@ proc eco_antenna_gates {report} {
     }
     if {$pin ne "" && [string match "*(VIOLATED)*" $line]} {
       dict set gates $pin 1
+    }
+    if {$near > 0 && $pin ne ""} {
+      if {[regexp {^\s*Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
+        set cumulative $value
+      } elseif {[regexp {^\s*Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
+        if {$cumulative eq ""} {
+          error "ECO: no cumulative area ratio of $pin before '$line'"
+        }
+        if {$limit > 0 && $cumulative >= $near * $limit} {
+          dict set gates $pin 1
+        }
+        set cumulative ""
+      }
     }
   }
   set iterms {}
@@ -143,10 +160,10 @@ proc eco_free_site {iterm width} {
 # One round: a diode beside each marked gate, its net's wire destroyed and routed again.
 # Returns the number of diodes placed; a gate without free sites nearby is reported and
 # left to sign-off's antenna check.
-proc eco_gate_diodes {report route_args} {
+proc eco_gate_diodes {report route_args {near 0}} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set gates [eco_antenna_gates $report]
+  set gates [eco_antenna_gates $report $near]
   if {![llength $gates]} {
     return 0
   }
@@ -191,12 +208,27 @@ proc eco_gate_diodes {report route_args} {
   return $placed
 }
 
-# The check, with its report written afresh; the number of nets that it marks.
-proc eco_check_antennas {report} {
+# The check, with its report written afresh; the number of nets that it marks. A verbose
+# report gives the figures of every gate.
+proc eco_check_antennas {report {verbose 0}} {
   file delete $report
-  set count [check_antennas -report_file $report]
-  if {$count && ![file readable $report]} {
+  if {$verbose} {
+    set count [check_antennas -verbose -report_file $report]
+  } else {
+    set count [check_antennas -report_file $report]
+  }
+  if {($count || $verbose) && ![file readable $report]} {
     error "ECO: check_antennas marked $count nets and wrote no report"
   }
   return $count
+}
+
+# The kit's deck on the GDS and check_antennas differ a little in their figures: the deck
+# marked a gate of the partition at 200.2 against 200 that the check put at 199.68. So
+# each gate at 90% of a limit or more gets a diode beside it too, in one round.
+proc eco_near_limit_diodes {report route_args} {
+  eco_check_antennas $report 1
+  set placed [eco_gate_diodes $report $route_args 0.9]
+  puts "ECO: $placed diodes beside gates near a limit"
+  return $placed
 }

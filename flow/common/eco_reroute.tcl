@@ -56,6 +56,9 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route {*}$route_args
   incr rounds
 }
+if {[eco_near_limit_diodes $::env(REPORTS_DIR)/6_1_reroute_antennas_near.log $route_args]} {
+  set refill 1
+}
 set antenna_report $::env(REPORTS_DIR)/6_1_reroute_antennas.log
 set diode_rounds 0
 while {$diode_rounds < 3 && [eco_check_antennas $antenna_report]} {

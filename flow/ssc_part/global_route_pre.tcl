@@ -1,4 +1,5 @@
-# ssc_part before global routing: layer reserves and a diode at every input pin
+# ssc_part before global routing: layer reserves and diodes at the pins of the block and
+# of its banks
 
 # The floorplan stores the reserves of FASTROUTE_TCL, so they are set again here, where a
 # change needs no new floorplan.
@@ -30,6 +31,10 @@ foreach bterm [$block getBTerms] {
   incr count
 }
 puts "Pin diodes: $count"
+
+source [file join [file dirname [info script]] .. common macro_diodes.tcl]
+macro_diode_reconnect
+macro_output_diodes
 
 global_connect
 detailed_placement

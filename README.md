@@ -140,7 +140,8 @@ come the project's own checks: the clock figures of each level (`part-clock`,
 whole block, in which every net across a partition pin is joined from both levels'
 extraction (`flat-timing`, and again with `GRADE=85mhz`), IR drop summed per rail and grid current from the
 workload at 100 MHz (`power-check`), the TopMetal2 spacing rule (`tm2-check`), the kit's
-antenna deck in its stricter form on the assembled GDS (`antenna-strict`), the spare
+antenna deck in its stricter form on the partition's GDS and on the assembled GDS
+(`antenna-strict`), the spare
 cells of both levels (`spare-check`), a shift
 through every scan chain (`scan-check`) and the four-state reset check (`xcheck`), and
 last the hand-off views in build/views (`views`). The steps run as a graph, three at a

@@ -110,21 +110,39 @@ Signals route on Metal2 to Metal5. Every wire between the column and the west ba
 through the band, whose only horizontal layers are Metal3 and Metal5, and no track above
 a bank can be reached, because the banks block Metal2 and Metal4. With the top's layer
 reserves the band and the column just above it overflowed, so the partition keeps only
-small ones (`fastroute.tcl`).
+small ones (`fastroute.tcl`). Metal4 keeps none, since the column's flops overflowed it
+by one track in three gcells once the banks' diodes stood in the band (run S27), while
+it carries only 22% of its tracks.
 
 | Layer | Reserve |
 | --- | --- |
 | Metal2 | 0.45 |
 | Metal3 | 0.1 |
-| Metal4, Metal5 | 0.05 |
+| Metal4 | 0 |
+| Metal5 | 0.05 |
 
 ORFS applies FASTROUTE_TCL at the floorplan, so `global_route_pre.tcl` sets the reserves
 again, where a change needs no new floorplan. It also puts an antenna diode beside every
 input pin, because the abstract that the top reads carries no antenna figures and the top's
-wires into these pins would otherwise meet the gates unprotected. Antennas are repaired
-on the guides to a margin of 30% (`global_route_post.tcl`) and again after detailed
-routing. Plain fill cells, without decap, go in last, because that second repair needs
-free sites for its diodes.
+wires into these pins would otherwise meet the gates unprotected.
+
+The SRAMs need diodes of their own (`flow/common/macro_diodes.tcl`). `check_antennas`
+knows an SRAM pin only by its LEF figures, while the kit's deck on the GDS also counts the
+SRAM's own wiring, and a diode only through the metal that joins it. Every SRAM input
+therefore gets a diode in its own Metal2 column, in the nearest free row outside the
+keep-out, 12 to 24 um from the pin, so that the router can join the two with one Metal2
+line. The pins stand as close as 0.51 um, so the diodes of neighbouring pins take up to
+four rows. These 1,152 diodes are placed with the rows (`tapcell.tcl`), before global
+placement. Placed after the clock tree instead, in run S26, they made the legalizer move
+cells by up to 47 um, and the partition's setup slack fell by 0.41 ns against S25.
+Buffering changes the nets on the way, so before global
+routing each diode is joined again to its pin's net (745 of them in S28). There, too,
+each gate that an SRAM output drives gets a diode on the free site nearest to it (256).
+All of them are FIRM.
+
+Antennas are repaired on the guides to a margin of 30% (`global_route_post.tcl`) and
+again after detailed routing. Plain fill cells, without decap, go in last, because that
+second repair needs free sites for its diodes.
 
 ## Electrical ECO
 
@@ -132,8 +150,12 @@ The diodes of the antenna repair after detailed routing add load that no repair 
 flow sees. `make part-eco` therefore extracts 6_final with the kit's rules, scales the
 capacitance by 1.12 as sign-off's slow corner does (`flow/common/eco_extract.tcl`), and
 repairs slew and capacitance on that with 20% margins (`flow/common/eco.tcl`). Only new
-and resized cells move, and only their nets are routed again. The result is the flow
-variant `eco`, whose 6_final is what sign-off and the top read.
+and resized cells move, and only their nets are routed again. After the router's
+antenna repair, the ECO puts a diode beside every gate at 90% of an antenna limit or more,
+and beside each gate that the check still marks (`flow/common/eco_procs.tcl`). The margin
+is there because the kit's deck on the GDS and `check_antennas` differ a little: in S26
+the deck marked a gate at 200.2 against 200 that the check put at 199.68. The result is
+the flow variant `eco`, whose 6_final is what sign-off and the top read.
 
 ## Views for the top
 
