@@ -641,3 +641,23 @@ modes and corners.
      - 0
      - 98,917
      - 51ef3d4
+   * - S26
+     - ssc_part
+     - trial on 7a9ad55 with the banks' 1,152 diodes placed before global routing, after the tree, and 256 beside the gates of the SRAM outputs; sign-off at 10 ns fails ``slack`` and ``record``; the strict deck marks no SRAM pin and one gate (``_14411_/B``, 200.2), which the ECO's near-limit round then clears (11 diodes); not kept
+     - -0.168
+     - not read
+     - +0.063
+     - 0
+     - 0
+     - 302,896
+     - none (working tree on 7a9ad55)
+   * - S27
+     - ssc_part
+     - trial with the banks' diodes placed with the rows, before global placement; stopped at global routing, 4 gcells over capacity by one track (Metal2 1, Metal4 3) in the column after 30 extra iterations
+     - not timed
+     - not timed
+     - not timed
+     - 4
+     - not routed
+     - not read
+     - none (working tree on 7a9ad55)

@@ -4,10 +4,10 @@
 # deck on the GDS counts the macro's own wiring and gates, and a diode only through the
 # metal that joins it. So every macro input gets a diode in the pin's own column, in the
 # nearest free row outside the pin edge's keep-out, where one Metal2 line can join the
-# two. These go in before placement, since forcing them into placed rows moved cells by
-# up to 47 um after the clock tree. Before global routing each is joined again to its
-# pin's net, which buffering may have changed, and a gate that a macro output drives
-# gets a diode on the free site nearest its pin. All are FIRM.
+# two. These go in before placement, since forcing them into placed rows after the clock
+# tree moved 1,365 cells, clock buffers among them. Before global routing each is joined
+# again to its pin's net, which buffering may have changed, and a gate that a macro
+# output drives gets a diode on the free site nearest its pin. All are FIRM.
 
 source [file join [file dirname [info script]] eco_procs.tcl]
 

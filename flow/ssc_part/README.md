@@ -134,7 +134,8 @@ keep-out, 12 to 24 um from the pin, so that the router can join the two with one
 line. The pins stand as close as 0.51 um, so the diodes of neighbouring pins take up to
 four rows. These 1,152 diodes are placed with the rows (`tapcell.tcl`), before global
 placement. Placed after the clock tree instead, in run S26, they made the legalizer move
-cells by up to 47 um, and the partition's setup slack fell by 0.41 ns against S25.
+1,365 cells, 609 of them by more than 5 um and clock buffers by up to 33 um, and the
+partition's setup slack fell by 0.41 ns against S25.
 Buffering changes the nets on the way, so before global
 routing each diode is joined again to its pin's net (745 of them in S28). There, too,
 each gate that an SRAM output drives gets a diode on the free site nearest to it (256).
