@@ -39,6 +39,44 @@ foreach name $names {
   }
 }
 puts "ECO: nets in pieces routed again: [llength $names] listed, [llength $held] held"
+
+# Routed alone, a net met the same surroundings and came out in the same pieces in every
+# round (spare_13_tie and spare_03_tie of S29). So the signal nets of the cells within
+# 5 um of a listed net's cells are routed again with it.
+set margin [ord::microns_to_dbu 5]
+set areas {}
+foreach name $names {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach area $areas {
+    lassign $area x1 y1 x2 y2
+    if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"
+        || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend neighbours [$net getName]
+  }
+}
+puts "ECO: [llength $neighbours] neighbouring nets routed again"
 global_route -end_incremental
 set route_args [list -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
