@@ -173,10 +173,10 @@ cover each one.
      - Fixed: the Clocking section derives the partition's share from the flat limit, the tap spread limit and the top's centring, 0.55 ns at both corners, and the top keeps 0.4 ns. Flat timing still judges the 0.8 ns limit.
      - ``make part-clock``, ``make top-clock``, flat timing at both corners
    * - R22
-     - The stock antenna repair after detailed routing aims at the limit itself, and ignores ``-ratio_margin`` there (a margin of 50 found nothing on a gate at 199.95). The kit's deck in its stricter form, which counts a diode only where a lower metal joins it, marked two gates in the partition at ratios of 200.4 and 211.9 against 200 on T11's assembled GDS.
+     - The stock antenna repair after detailed routing aims at the limit itself, and ignores ``-ratio_margin`` there (a margin of 50 found nothing on a gate at 199.95). The kit's deck in its stricter form, which counts a diode only where a lower metal joins it, marked two gates in the partition at ratios of 200.4 and 211.9 against 200 on T11's assembled GDS. In release 2.3 it marked SRAM input pins at up to 257.9 (S25), because ``check_antennas`` sees an SRAM pin only through its LEF figures, while the deck also counts the SRAM's own wiring.
      - low
-     - Open. Diodes beside every gate near a limit and on every net that reaches an SRAM cleared both gates in a trial, but in the clean run S6 they broke sign-off's own antenna check (two nets at 326 and 435) and the slew limit at six SRAM pins, so they were taken out. The two gates are listed.
-     - ``make antenna-strict`` on the assembled GDS, runs/closure.rst
+     - Fixed in release 2.4. Every SRAM input has a diode in its own Metal2 column, 12 to 24 um from the pin, placed with the rows before global placement, and every gate that an SRAM output drives has a diode beside it (``flow/common/macro_diodes.tcl``). After the router's repair the ECO puts a diode beside each gate at 90% of a cumulative limit or more, since the deck and ``check_antennas`` differ by a few tenths (200.2 against 199.68 in S26). The deck now runs on the partition's GDS too. An earlier trial with diodes on every net that reached an SRAM, placed after routing (S6), broke sign-off's antenna check and the slew limit at six SRAM pins; the diodes of release 2.4 are in the netlist before placement, so repair sees their load.
+     - ``make antenna-strict`` on the partition's GDS and on the assembled GDS, runs/release_2_4.rst
    * - R23
      - The plan routes the H-tree on TopMetal1 and TopMetal2, but global routing shares those layers with the pin wires in the spine. In T11 it put the upper half of the trunk (697 um) on Metal4 and the crossings to the taps on Metal5, although the clock nets were given TopMetal1 and TopMetal2.
      - medium

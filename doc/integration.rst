@@ -5,14 +5,14 @@ Mousebird-SSC integration
 Mousebird-SSC is delivered as one hard block, ``ssc_top``, with its four partitions
 ``ssc_part`` and their 16 SRAMs inside. It is built in IHP SG13G2 on all seven metal
 layers, Metal1 to TopMetal2, and runs on one clock, ``clk``, at 10.0 ns in the 100 MHz
-grade or at 11.76 ns in the 85 MHz bin, on the same layout. The figures here come from
-the clean run of release 2.3, T30 (top) on S25 (partition), unless a row names another
-run. Both levels are signed off at both grades. Release 2.3 is a drop-in for release 2.2:
-the partition is the same layout, and the top differs by two antenna diodes that its ECO
-placed and two nets routed again, so the top's views must be taken again (Views). Against
-release 2.1, ports, pins, pin order, outline and the clock and supply pins are unchanged,
-the partitions hold a smaller in-flight table, and every cell, wire and timing figure is
-new.
+grade or at 11.76 ns in the 85 MHz bin, on the same layout. Release 2.4 adds antenna
+diodes at the partition's SRAMs and lays out both levels again, so every view of both
+levels must be taken again. Its ports, pins, pin order, outline and the clock and supply
+pins are release 2.3's. Both levels are signed off at both grades in the
+clean run of release 2.4 (S30 and T32), whose figures stand in the README and in
+runs/release_2_4.rst. The tables below still give the figures of release 2.3's clean run,
+T30 (top) on S25 (partition), unless a row names another run. They have not been
+brought up to date with release 2.4's run.
 
 Outline and abutment
 ====================
@@ -275,8 +275,8 @@ both levels, and lists each file with its size in ``MANIFEST.txt``.
      - 1.32 V, -40 C
      - hold. The SRAM's view is the kit's only fast one, at -55 C.
 
-Release 2.2 synthesized, placed and routed both levels again, so integration of that
-release took again every file above. Release 2.3 changes only the top's ECO, so against
+Release 2.4 places, routes and repairs both levels again, so integration takes again
+every file above. Release 2.2 did the same, and release 2.3 changed only the top's ECO, so against
 2.2 the top's files are new: its GDS and the assembled one, its LEF (pins and outline
 unchanged), its Liberty views at all three corners, its netlist and SPEF, and the flat
 reports. The partition's files of S25 are S24's: the LEF, the Liberty views and the

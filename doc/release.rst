@@ -15,6 +15,9 @@ folder, by ``make signoff``. Files that a release names and that main no longer 
    * - Release
      - Commit to check out
      - Clean run, at commit
+   * - 2.4
+     - 8a2b428
+     - S30 and T32, at 8a2b428
    * - 2.3
      - 51ef3d4
      - S25 and T30, at 51ef3d4
@@ -40,6 +43,35 @@ folder, by ``make signoff``. Files that a release names and that main no longer 
 Since 1.2 the RTL and bench on main hold release 1.2's function: ``eco/gain/rtl.patch``
 and ``eco/gain/tests.patch`` were applied to ``rtl/`` and ``tb/`` byte for byte, and the
 ECO's script and configurations left main.
+
+Release 2.4
+===========
+
+Release 2.4 is release 2.3's design with antenna diodes at the partition's SRAMs and two
+changes to the electrical ECO of both levels (commits adfdbcd and 8a2b428). The kit's
+antenna deck in its stricter form counts the SRAM's own wiring from the GDS, and a diode
+only through the metal that joins it, while ``check_antennas`` knows an SRAM pin only by
+its LEF figures. Release 2.3's partition GDS had SRAM input pins at up to 257.9 against
+200 on Metal3 under that deck. ``flow/common/macro_diodes.tcl`` puts a diode in the
+Metal2 column of each of the 1,152 SRAM inputs, in the nearest free row outside the pin
+keep-out, at the tapcell step, joins each again to its pin's net before global routing,
+and puts a diode beside each of the 256 gates that the SRAM outputs drive. The
+partition's Metal4 reserve goes from 0.05 to 0. The ECO puts a diode beside every gate at
+90% of a cumulative limit or more, and its split-net rounds route the nets of the cells
+within 5 um of a net in pieces again with it. ``make antenna-strict`` runs the deck on
+the partition's GDS and on the assembled GDS.
+
+The first clean run, at adfdbcd (S29 and T31), passed the strict deck on both GDS, but
+both partition sign-offs failed on ``parasitics`` alone, because ``spare_13_tie`` and
+``spare_03_tie`` came out of the ECO's three split-net rounds in the same two pieces.
+Commit 8a2b428 makes those rounds route the neighbouring nets too.
+
+Release 2.4 is commit 8a2b428. The clean ``make signoff`` run on an empty build folder of
+a fresh clone of that commit (S30 for the partition, T32 for the top, recorded in
+runs/release_2_4.rst) printed ``SIGNOFF PASS`` in all four configurations, 29 passed for
+each partition configuration and 30 for each top configuration, and the strict antenna
+deck passed on the partition's GDS and on the assembled GDS. The ``antenna_strict`` row
+left signoff/pending. ``signoff run --release`` was not run on this data.
 
 Release 2.3
 ===========

@@ -661,3 +661,53 @@ modes and corners.
      - not routed
      - not read
      - none (working tree on 7a9ad55)
+   * - S28
+     - ssc_part
+     - adfdbcd's flow: the banks' diodes with the rows, no Metal4 reserve, the ECO's near-limit round (5 diodes); no overflow; the strict deck passes on the partition's GDS; sign-off not run (the same databases as S29)
+     - see S29
+     - see S29
+     - see S29
+     - 0
+     - 0
+     - 298,178
+     - adfdbcd
+   * - S29
+     - ssc_part
+     - clean make signoff at adfdbcd; the same databases as S28; sign-off fails at 10 ns and 11.76 ns on ``parasitics`` alone (``spare_13_tie`` and ``spare_03_tie`` in two pieces after the ECO's three split-net rounds); the strict antenna deck passes on the partition's GDS and on the assembled GDS
+     - +0.345
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 298,178
+     - adfdbcd
+   * - T31
+     - ssc_top
+     - the same clean run, top on S29's views; sign-off fails at both periods on ``levels`` alone, since the partition's sign-off failed; every other check passes
+     - +0.333
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 98,295
+     - adfdbcd
+   * - S30
+     - ssc_part
+     - clean make signoff at 8a2b428 (release 2.4); S29's databases up to the ECO, whose split-net round also routed the 151 nets of the cells near ``spare_13_tie`` and ``spare_03_tie``, and no net was left in pieces; sign-off passes at 10 ns and 11.76 ns
+     - +0.345
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 298,178
+     - 8a2b428
+   * - T32
+     - ssc_top
+     - the same clean run, top on S30's views; sign-off passes at 10 ns and 11.76 ns; the strict antenna deck passes on the assembled GDS; release 2.4
+     - +0.259
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 98,362
+     - 8a2b428

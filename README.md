@@ -20,51 +20,47 @@ main holds release 1.2's function (one gain set per partition) with the in-fligh
 at 4 entries.
 
 Every figure below comes from one clean `make signoff` run on an empty build folder of a
-fresh clone of commit 51ef3d4, release 2.3: run S25 for the partition and T30 for the top
-(runs/release_2_3.rst). Both levels were laid out at 10 ns, and the same databases and
-GDS were signed off four times. The `signoff` command printed `SIGNOFF PASS` for all
-four configurations: `ssc_part_100mhz` and `ssc_part` with 29 passed each,
-`ssc_top_100mhz` and `ssc_top` with 30 passed each. Of the project's own checks,
-`antenna-strict` failed on four SRAM input pins inside the partition, and every other one
-passed, so `make signoff` ended with status 2 after 4,538 s. `signoff run --release` on
-the run's data then printed `SIGNOFF PASS` in all four configurations (30 and 31
-passed). Two items stand in
-`signoff/pending`: the top's utilization (30% of its placeable block against 58%) and
-the stricter antenna deck.
+fresh clone of commit 8a2b428, release 2.4: run S30 for the partition and T32 for the top
+(runs/release_2_4.rst). Both levels were laid out at 10 ns, and the same databases and
+GDS were signed off four times. The `signoff` command printed `SIGNOFF PASS` for all four
+configurations: `ssc_part_100mhz` and `ssc_part` with 29 passed each, `ssc_top_100mhz`
+and `ssc_top` with 30 passed each. The kit's antenna deck in its stricter form passed on
+the partition's GDS and on the assembled GDS. Every project check that had finished when these documents were written passed (the hand-off views step was still running; runs/release_2_4.rst). One item stands in `signoff/pending`: the
+top's utilization (30% of its placeable block against 58%).
 
 ## Targets and results
 
-| Target | Limit | 100 MHz grade (S25, T30) | 85 MHz bin, same layout |
+| Target | Limit | 100 MHz grade (S30, T32) | 85 MHz bin, same layout |
 | --- | --- | --- | --- |
 | Period in `func` and `bist` | 10.0 ns, 11.76 ns | 10.0 ns | 11.76 ns |
-| Setup, slow corner, 5% OCV, extracted | WNS >= 0 | partition +0.243 ns, top +0.058 ns | partition +1.534 ns, top +1.818 ns |
-| Hold, slow and fast, extracted | >= 0 | partition +0.066 ns, top +0.138 ns | the same |
-| Flat setup across both levels | >= 0 in every mode | +0.058 ns (`shift` +40.058 ns) | +1.818 ns (`shift` +40.058 ns) |
-| Flat hold across both levels | >= 0 in every mode | +0.196 ns slow, +0.083 ns fast | the same |
+| Setup, slow corner, 5% OCV, extracted | WNS >= 0 | partition +0.345 ns, top +0.259 ns | partition +1.261 ns, top +2.019 ns |
+| Hold, slow and fast, extracted | >= 0 | partition +0.070 ns, top +0.109 ns | the same |
+| Flat setup across both levels | >= 0 in every mode | +0.259 ns (`shift` +40.259 ns) | +2.019 ns (`shift` +40.259 ns) |
+| Flat hold across both levels | >= 0 in every mode | +0.307 ns slow, +0.082 ns fast | the same |
 | Throughput | 33 cycles a full sweep | 33 | 33 |
 | Latency, pins to pins | at most 12 cycles | 10 for every beat | 10 |
-| Partition utilization | 52% of placeable area at RTL freeze | 46.0% after synthesis with scan flops in the outline fixed at freeze (51.9% then), 51.8% after placement with spares and repair | |
+| Partition utilization | 52% of placeable area at RTL freeze | 47.3% after synthesis with scan flops and the 1,152 SRAM input diodes in the outline fixed at freeze (51.9% then), 53.4% after placement with spares and repair | |
 | Top utilization (own logic) | 58% | 30% of its placeable block (open) | |
 | In-flight table | 4 to 8 entries, sized by the recurrence | 4, the smallest accepted size that holds the peak of 3 | |
-| Spare cells | about 1.5% of each level's cell area, every cell within reach | partition 22 clusters, 396 cells, 1.61%, farthest logic cell 160.9 um (170 um allowed); top 7 clusters, 126 cells, 1.52%, farthest 210.2 um (250 um allowed) | |
+| Spare cells | about 1.5% of each level's cell area, every cell within reach | partition 22 clusters, 396 cells, 1.58%, farthest logic cell 158.3 um (170 um allowed); top 7 clusters, 126 cells, 1.52%, farthest 225.4 um (250 um allowed) | |
 | Clock tree | H-tree on TopMetal1 and TopMetal2 | release 2.0's H-tree, unchanged; below them only via stacks and the legs into the partitions' Metal3 pins | |
-| Insertion delay | at most 5.1 ns | 2.671 ns slow, 1.168 ns fast, flat | |
+| Insertion delay | at most 5.1 ns | 2.469 ns slow, 1.092 ns fast, flat | |
 | Tap arrival spread | at most 150 ps, both corners | 0 ps slow, 0 ps fast | |
-| Skew over all flip-flops | at most 0.8 ns, flat | 0.259 ns slow, 0.119 ns fast | |
-| Skew inside a partition | its 0.55 ns share (doc/spec.rst, Clocking) | 0.263 ns slow, 0.111 ns fast | |
-| SRAM clock advance | 0.55 to 1.0 ns slow, 0.40 ns over the capture flops | 0.761 to 0.835 ns, 0.650 to 0.783 ns over the capture flops | |
-| Reset net | 0.4 ns transition at every reset pin | partition 0.211 ns, top 0.194 ns (slow) | |
-| Hold buffers | under 10% of cell area | partition 2.1%, top 2.6% | |
-| Static IR drop | 3% summed per rail | 0.16% VDD, 0.17% VSS at 100 MHz | |
-| Grid current | within the LEF's DC limits | worst segment at 20% of its limit | |
+| Skew over all flip-flops | at most 0.8 ns, flat | 0.295 ns slow, 0.134 ns fast | |
+| Skew inside a partition | its 0.55 ns share (doc/spec.rst, Clocking) | 0.297 ns slow, 0.134 ns fast | |
+| SRAM clock advance | 0.55 to 1.0 ns slow, 0.40 ns over the capture flops | 0.802 to 0.853 ns, 0.727 to 0.782 ns over the capture flops | |
+| Reset net | 0.4 ns transition at every reset pin | partition 0.205 ns, top 0.196 ns (slow) | |
+| Hold buffers | under 10% of cell area | partition 1.6%, top 2.3% | |
+| Static IR drop | 3% summed per rail | 0.21% VDD, 0.19% VSS at 100 MHz | |
+| Grid current | within the LEF's DC limits | worst segment at 22% of its limit | |
 | TopMetal2 spacing of wide lines | 5 um beside lines over 5 um wide | no line wider than 5 um | |
 | DRC, LVS | clean | clean at both levels | |
-| Antennas | clean | clean at both levels; the stricter deck marks four SRAM input pins in the partition (open) | |
+| Antennas | clean | clean at both levels; the stricter deck passes on the partition's GDS and on the assembled GDS | |
 | Scan chains | ten chains shift in order | all ten on the final netlists (partition chains of 1,004 and 1,005 flops, top 443 and 444, spare flops included) | |
 | Control outputs after reset | never unknown | none unknown, RTL and final netlists | |
-| Bench mutants | sign-off's bars | partition 27 of 30 and 15 of 20 in control logic, top 29 of 30 and 19 of 20 | the same |
+| Bench mutants | sign-off's bars | partition 27 of 30 and 15 of 20 in control logic, top 28 of 30 and 19 of 20 | partition the same, top 29 of 30 and 19 of 20 |
 | Coverage | 90% lines and branches | 100%, 100% | |
-| Workload power | | partition 46.353 mW, block 194.110 mW | partition 39.417 mW, block 165.066 mW |
+| Workload power | | partition 45.659 mW, block 191.285 mW | partition 38.827 mW, block 162.663 mW |
 | Die area | the frozen outline | 10,993,698 um2 (top), 2,513,481 um2 (partition) | |
 
 Slack is sign-off's, with extracted parasitics and 5% OCV, worst over the modes where no
@@ -72,27 +68,31 @@ mode is named. The top's own sign-off times the partitions through their Liberty
 so the flat figures come from the project's own script, which reads the same Liberty
 files as sign-off, the flow platform's copies of the kit's views at each corner, and both
 levels' extraction joined into one SPEF. The utilization figures come from the floorplan
-check in CI at 10fde9c, whose placement is S25's (S23, S24 and S25 share their
-databases). runs/signoff.csv holds the run's figures of all four configurations.
+check in CI at 8a2b428, whose placement is S30's. runs/signoff.csv holds the run's
+figures of all four configurations.
 
-## Release 2.3
+## Release 2.4
 
-Release 2.3 builds the in-flight table at 4 entries, the smallest accepted setting that
-holds the table's peak of three, where 8 left slots 3 to 7 unwritten. Each partition
-has 1,642 cells and 29,052 um2 of cell area fewer than in release 2.1. The ports, pins
-and pin order, the outline, the partition frame, the macro placement, the H-tree and the
-SRAM advance are release 2.1's. The spare plan follows the smaller partition: 22
-clusters, placed on centres that keep the farthest cell near (doc/spec.rst, Spare
-cells). The function at the ports is unchanged, and the bench passes its twelve runs as
-before. Release 2.2 (7db1ed2) had the same design, and its top failed sign-off on one
-antenna ratio (`in_data[69]`, 209.65 against 200), since the ECO's `repair_antennas` put
-its diodes beside an earlier diode 90.72 um from the gate. Release 2.3 adds one step to
-the electrical ECO of both levels: each gate that the check still marks gets a diode on
-the free site nearest to its pin, and its net is routed again
-(`flow/common/eco_procs.tcl`). In T30 it placed two diodes at the top and none in the
-partition, whose databases are release 2.2's. No ECO script or patch belongs to an
-earlier layout: the electrical ECO is a stage of the flow and runs on every layout, and
-release 1.2's gain ECO runs at its own commit (table below).
+Release 2.4 is release 2.3's design with antenna diodes at the partition's SRAMs, so that
+the kit's antenna deck in its stricter form passes at both levels. That deck counts the
+SRAM's own wiring from the GDS, and a diode only through the metal that joins it, while
+`check_antennas` knows an SRAM pin only by its LEF figures. In release 2.3 it marked SRAM
+input pins at up to 257.9 against 200 on Metal3. Every SRAM input now has a diode in its
+own Metal2 column, 12 to 24 um from the pin, placed with the rows before global
+placement, and every gate that an SRAM output drives has a diode beside it
+(`flow/common/macro_diodes.tcl`, 1,152 and 256 diodes a partition). The partition keeps
+no Metal4 reserve, since its column overflowed Metal4 by one track once the diodes stood
+in the band. The electrical ECO of both levels puts a diode beside every gate at 90% of a
+cumulative antenna limit or more, because the deck and `check_antennas` differ by a few
+tenths (200.2 against 199.68 on one gate). Its rounds for nets that extraction reads in
+pieces now route the nets of the neighbouring cells again too, since two spare tie nets
+came out of three rounds alone in the same pieces, which failed the partition's
+sign-off in the first clean run of the release (S29). The deck runs on the partition's
+GDS as well as the assembled GDS. The RTL, the ports, pins and pin order, the outline,
+the partition frame, the macro placement, the H-tree and the SRAM advance are release
+2.3's. No ECO script or patch belongs to an earlier layout: the electrical ECO is a stage
+of the flow and runs on every layout, and release 1.2's gain ECO runs at its own commit
+(table below).
 
 Each release is rebuilt from its own commit, in a fresh clone with an empty build folder:
 
@@ -177,15 +177,11 @@ doc/integration.rst names each file.
 
 ## Open items
 
-- The kit's antenna deck in its stricter form (`make antenna-strict`), which counts a
-  diode only where a lower metal joins it to the gate, marks four SRAM input pins inside
-  the partition (`A_BIST_ADDR[3]` 257.9, `A_ADDR[9]` 223.3, `A_DIN[39]` 208.9, `A_DIN[56]`
-  200.6, against 200; S25 and T30). Sign-off's antenna check passes at both levels.
-  Trials on the partition: removing the partition's wiring of the first two nets left
-  their ratios unchanged, which points to the SRAM's own metal; diodes beside the pins
-  cleared the two `A_DIN` pins, while the other two stayed with their diodes joined
-  through Metal3 or Metal4, and the results fit a deck that needs them joined in Metal2
-  alone (runs/release_2_3.rst).
+- Of the 1,152 SRAM input diodes of the partition, 109 end up on the input side of
+  fanout buffers that the repair after global routing inserts, so they no longer share a
+  net with their pins (S30). The diodes count as loads, and joining them again would put
+  67 of those 76 nets over the fanout limit of 8. The strict deck passes on those pins in
+  S30, but nothing keeps a later route from marking them.
 - The top's own logic fills 30% of its placeable block against 58%. Every layout at 58%
   overflowed global routing at the block's south edge, where the pin wires arrive, the
   port strip of T12 too (runs/closure.rst).
