@@ -68,7 +68,7 @@ Commit 8a2b428 makes those rounds route the neighbouring nets too.
 
 Release 2.4 is commit 8a2b428. The clean ``make signoff`` run on an empty build folder of
 a fresh clone of that commit (S30 for the partition, T32 for the top, recorded in
-runs/release_2_4.rst) printed ``SIGNOFF PASS`` in all four configurations, 29 passed for
+runs/release_2_4.rst) ended with status 0 after 6,966 s and printed ``SIGNOFF PASS`` in all four configurations, 29 passed for
 each partition configuration and 30 for each top configuration, and the strict antenna
 deck passed on the partition's GDS and on the assembled GDS. The ``antenna_strict`` row
 left signoff/pending. ``signoff run --release`` was not run on this data.

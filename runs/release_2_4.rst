@@ -88,7 +88,8 @@ Clean run S30 and T32 (8a2b428)
 -------------------------------
 
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on an empty build folder of a fresh
-clone of 8a2b428 printed ``SIGNOFF PASS`` in all four configurations: ``ssc_part_100mhz`` and
+clone of 8a2b428 ended with status 0 after 6,966 s, every project check passing, and
+printed ``SIGNOFF PASS`` in all four configurations: ``ssc_part_100mhz`` and
 ``ssc_part`` with 29 passed each, ``ssc_top_100mhz`` and ``ssc_top`` with 30 passed each. The partition's layout took 3,812 s and the top's 730 s.
 S30's databases are S29's up to the ECO's split-net round. That round listed
 ``spare_13_tie`` and ``spare_03_tie`` as before, routed them with 151 neighbouring nets,
@@ -163,5 +164,6 @@ The partition's mutants (27 of 30, 15 of 20) and coverage (100%) are as before. 
 timing passed at both periods: setup +0.259 ns at 10 ns and +2.019 ns at 11.76 ns, hold
 +0.307 ns slow and +0.082 ns fast, insertion 2.469 and 1.092 ns, skew 0.295 and
 0.134 ns, tap spread 0. The scan shift passed on every chain, with the chain lengths of
-release 2.3. The hand-off view step was still running when this record was written, so
-its figures (the 0.1.4 library margin among them) are not in it.
+release 2.3. The hand-off views passed, and the library margin with cell release 0.1.4
+at 10 ns is +0.041 ns for the block flat and +0.295 ns for the partition alone (release
+2.3: -0.170 and +0.131 ns).

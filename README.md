@@ -25,7 +25,7 @@ fresh clone of commit 8a2b428, release 2.4: run S30 for the partition and T32 fo
 GDS were signed off four times. The `signoff` command printed `SIGNOFF PASS` for all four
 configurations: `ssc_part_100mhz` and `ssc_part` with 29 passed each, `ssc_top_100mhz`
 and `ssc_top` with 30 passed each. The kit's antenna deck in its stricter form passed on
-the partition's GDS and on the assembled GDS. Every project check that had finished when these documents were written passed (the hand-off views step was still running; runs/release_2_4.rst). One item stands in `signoff/pending`: the
+the partition's GDS and on the assembled GDS. Every project check passed too, so `make signoff` ended with status 0 after 6,966 s. One item stands in `signoff/pending`: the
 top's utilization (30% of its placeable block against 58%).
 
 ## Targets and results
@@ -98,6 +98,7 @@ Each release is rebuilt from its own commit, in a fresh clone with an empty buil
 
 | Release | Commit | Rebuild |
 | --- | --- | --- |
+| 2.4 | 8a2b428 | `git checkout 8a2b428 && make signoff` |
 | 2.3 | 51ef3d4 | `git checkout 51ef3d4 && make signoff` |
 | 2.2 (top not signed off) | 7db1ed2 | `git checkout 7db1ed2 && make signoff` |
 | 2.1 | ac29e43 | `git checkout ac29e43 && make signoff`; the flat timing with joined parasitics is in every later commit |
@@ -198,9 +199,9 @@ doc/integration.rst names each file.
 - The kit's own later release of the cell views (revision 0.1.4) reads long paths of
   small gates about 2.5% slower than the flow platform's copies (0.1.3) that sign-off,
   the flow, flat timing and the hand-off views read, since it widens every input pin's
-  capacitance range. `make views` prints the margin left with it: on T30 and S25 the
-  block flat has -0.170 ns at 10 ns (+0.058 ns in sign-off) on the top's path from
-  `u_input_stage` to `u_bearing_map`, and the partition alone +0.131 ns (+0.243 ns). At
-  11.76 ns both keep more than 1.5 ns.
-- The top's worst path moves with its placement: +0.244, +0.158 and +0.058 ns at 10 ns in
-  T27, T28 and T29 (T30 has T29's placement).
+  capacitance range. `make views` prints the margin left with it: on T32 and S30 the
+  block flat has +0.041 ns at 10 ns (+0.259 ns in sign-off) on the top's path from
+  `u_input_stage` to `u_bearing_map`, and the partition alone +0.295 ns (+0.345 ns). At
+  11.76 ns both keep more than 1.2 ns. On T30 and S25 the block had -0.170 ns.
+- The top's worst path moves with its placement: +0.244, +0.158, +0.058 and +0.259 ns at
+  10 ns in T27, T28, T29 and T32 (T30 has T29's placement).
