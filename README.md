@@ -25,7 +25,8 @@ fresh clone of commit 8a2b428, release 2.4: run S30 for the partition and T32 fo
 GDS were signed off four times. The `signoff` command printed `SIGNOFF PASS` for all four
 configurations: `ssc_part_100mhz` and `ssc_part` with 29 passed each, `ssc_top_100mhz`
 and `ssc_top` with 30 passed each. The kit's antenna deck in its stricter form passed on
-the partition's GDS and on the assembled GDS. Every project check passed too, so `make signoff` ended with status 0 after 6,966 s. One item stands in `signoff/pending`: the
+the partition's GDS and on the assembled GDS. Every project check passed too, so `make
+signoff` ended with status 0 after 6,966 s. One item stands in `signoff/pending`: the
 top's utilization (30% of its placeable block against 58%).
 
 ## Targets and results
