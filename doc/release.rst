@@ -73,6 +73,10 @@ each partition configuration and 30 for each top configuration, and the strict a
 deck passed on the partition's GDS and on the assembled GDS. The ``antenna_strict`` row
 left signoff/pending. ``signoff run --release`` was not run on this data.
 
+Release 2.4 is a drop-in for 2.3 with every view new, since both levels are laid out
+again. The ports, pins, pin order, outline, clock pin and supply pins are unchanged, and
+doc/integration.rst gives the release's figures.
+
 Release 2.3
 ===========
 
@@ -102,7 +106,9 @@ release run also counts the ``record`` item).
 
 Release 2.3 is a drop-in for 2.2. Integration takes again the top's files: its GDS and
 the assembled one, its LEF, its Liberty views, netlist and SPEF, and the flat reports.
-The partition's files are 2.2's in content (doc/integration.rst, Views).
+The partition's files are 2.2's in content. S25's LEF, Liberty views and netlist of the
+partition are the same bytes as S24's, and its GDS and SPEF differ only in their date
+stamps (the same geometry in a comparison by KLayout, one SPEF line).
 
 Release 2.2
 ===========

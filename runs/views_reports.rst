@@ -22,7 +22,7 @@ own. It passed in 437 s, with the parasitics of every session whole::
    VIEWS REPORTS PASS in 125 s
    VIEWS MARGIN PASS in 72 s
 
-The excerpts below and the figures in doc/integration.rst come from that second run.
+The excerpts below come from that second run.
 The 2,001 drivers without parasitics have no load: the open outputs of the spare cells,
 the tree's dummy loads, the spare tie-high outputs, the last buffers of three clock delay
 chains and the partitions' output buffers on ports that the top leaves open.
